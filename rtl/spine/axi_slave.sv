@@ -132,10 +132,21 @@ module axi_slave
     end
   end
 
-  // capture the response
+  // capture the response data
   always_ff @(posedge axi_clk) begin
     if (state == REQUEST && ack) begin
       s_axi_rdata <= ack_rdata;
+    end
+  end
+
+  // capture the response codes
+  // These are control outputs of the port, so they take the AXI reset and are
+  // never unknown, even before the first response.
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_bresp <= RESP_OKAY;
+    end else if (state == REQUEST && ack) begin
       s_axi_rresp <= ack_err ? RESP_SLVERR : RESP_OKAY;
       s_axi_bresp <= ack_err ? RESP_SLVERR : RESP_OKAY;
     end
