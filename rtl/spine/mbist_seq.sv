@@ -230,23 +230,29 @@ module mbist_seq
     silent[MACROS-1] = timeout & !rf_done;
   end
 
+  // pass bank addresses through
+  // Each bank controller holds its first failing addresses until its next start,
+  // so they are read from the bank's own flops and not copied here.
+  logic [15:0] rf_fail_addr;
+
+  assign fail_addr = {rf_fail_addr, bank_fail_addr};
+
   // collect results
   always_ff @(posedge clk) begin
     if (!rst_n || launch) begin
       fail <= '0;
-      fail_addr <= '0;
+      rf_fail_addr <= '0;
     end else if (running) begin
       for (int b = 0; b < BANKS; b++) begin
         if (bank_armed[b] && bank_done_q[b] && !bank_finished[b]) begin
           fail[4*b +: 4] <= bank_fail[4*b +: 4];
-          fail_addr[32*b +: 32] <= bank_fail_addr[32*b +: 32];
         end
       end
 
       for (int r = 0; r < 2; r++) begin
         if (rf_mismatch[r] && !fail[MACROS-2+r]) begin
           fail[MACROS-2+r] <= 1'b1;
-          fail_addr[8*(MACROS-2+r) +: 8] <= {3'd0, check_address};
+          rf_fail_addr[8*r +: 8] <= {3'd0, check_address};
         end
       end
 
