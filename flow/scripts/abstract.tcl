@@ -1,0 +1,28 @@
+# Abstract and timing view of a placed block
+
+# Time the view without the port driver
+# A driving cell on the clock port would be counted into every arc of the
+# view, so the view's SDC is a copy without set_driving_cell.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set view_dir $::env(BUILD_DIR)/abstract
+file mkdir $view_dir
+set source [open $::env(SDC_FILE)]
+set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
+close $source
+set ::env(SDC_FILE) $view_dir/views_$corner.sdc
+set copy [open $::env(SDC_FILE) w]
+puts $copy [join $lines \n]
+close $copy
+
+source $::env(FLOW_DIR)/scripts/setup.tcl
+
+# Write one corner's timing view
+estimate_parasitics -placement
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $view_dir/${design_top}_$corner.lib
+puts "abstract: wrote $view_dir/${design_top}_$corner.lib"
+
+# Write the abstract once, with the slow view
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design_top.lef
+  puts "abstract: wrote $view_dir/$design_top.lef"
+}
