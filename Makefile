@@ -47,7 +47,7 @@ define bank_step
 endef
 
 .PHONY: $(BANK)-synth $(BANK)-floorplan $(BANK)-scan $(BANK)-pdn $(BANK)-gpl $(BANK)-stitch \
-  $(BANK)-place $(BANK)-abstract $(BANK)-ci $(BANK)-eqcheck $(BANK)-check-layout $(BANK)-clean
+  $(BANK)-place $(BANK)-abstract $(BANK)-ci $(BANK)-equiv $(BANK)-check-layout $(BANK)-clean
 bank: $(BANK)-abstract
 $(BANK)-synth: $(BANK_BUILD)/1_synth.v
 $(BANK)-floorplan: $(BANK_BUILD)/2_1_floorplan.odb
@@ -129,7 +129,7 @@ $(BANK)-check-layout: $(BANK_BUILD)/3_3_place.odb
 
 # Equivalence of the stitched netlist with the RTL
 BANK_PARAMETERS = $(shell printf 'source %s\nforeach {n v} $$synth_parameters {puts -nonewline "-G $$n=$$v "}\n' $(BANK_SETTINGS) | tclsh)
-$(BANK)-eqcheck: $(BANK_BUILD)/3_2_stitch.odb
+$(BANK)-equiv: $(BANK_BUILD)/3_2_stitch.odb
 	$(call run_equivalence,$(BANK),$(realpath $(BANK_BUILD))/eqcheck,$(BANK_BUILD)/3_2_stitch.v,$(BANK_RTL),$(BANK_PARAMETERS),$(BANK_BUILD)/synth_stages)
 
 $(BANK)-clean:
