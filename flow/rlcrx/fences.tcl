@@ -1,0 +1,81 @@
+# Spine fences
+
+source $::env(FLOW_DIR)/scripts/setup.tcl
+source $::env(FLOW_DIR)/scripts/floorplan_helpers.tcl
+set block [ord::get_db_block]
+
+# Find the spine between the bank columns and the channel between rows 1 and 2
+set spine_low 0
+set spine_high [microns [[$block getDieArea] xMax]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rlcrx_bank"} continue
+  set box [$inst getBBox]
+  switch -- [$inst getName] {
+    u_bank2 { set channel_low [microns [$box yMax]] }
+    u_bank4 { set channel_high [microns [$box yMin]] }
+  }
+  if {[$inst getOrient] eq "R0"} {
+    set spine_low [expr {max($spine_low, [microns [$box xMax]])}]
+  } else {
+    set spine_high [expr {min($spine_high, [microns [$box xMin]])}]
+  }
+}
+set die_height [microns [[$block getDieArea] yMax]]
+set middle [expr {($channel_low + $channel_high) / 2}]
+
+# Fence each spine unit to its end of the spine
+# Units that serve one end keep all their cells there. The crossbar and the
+# through bus fence only their registers, so that the crossbar's selection for
+# each bank can sit at the bank's row. The top's own registers (reset and mode
+# pipelines) go to the middle, where the west pins enter. Other cells, and the
+# buffers of later repairs, may use the fenced area too.
+set fences {
+  south  {u_lane_in* u_seg_xbar u_thru_pipe/*stage0*}
+  middle {u_win_scan u_mbist_seq u_csr u_axi_slave u_thru_pipe/*stage1* {}}
+  north  {u_dlv_arb u_status_build u_thru_pipe/*stage2*}
+}
+set whole_units {u_lane_in* u_win_scan u_mbist_seq u_csr u_axi_slave u_dlv_arb u_status_build}
+set fence_box(south) [list $spine_low 0 $spine_high $south_height]
+set fence_box(middle) [list $spine_low [expr {$middle - $middle_height / 2}] $spine_high [expr {$middle + $middle_height / 2}]]
+set fence_box(north) [list $spine_low [expr {$die_height - $north_height}] $spine_high $die_height]
+set chosen {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set path [$inst getName]
+  set unit [lindex [split $path /] 0]
+  set whole 0
+  foreach pattern $whole_units {
+    set whole [expr {$whole || ($unit ne $path && [string match $pattern $unit])}]
+  }
+  if {[$master isSequential] || $whole} {
+    dict set chosen $path $inst
+  }
+}
+set free $chosen
+foreach {name patterns} $fences {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $fence_box($name) x0 y0 x1 y1
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set count 0
+  dict for {path inst} $free {
+    set unit [lindex [split $path /] 0]
+    foreach pattern $patterns {
+      if {$pattern eq "" ? $unit eq $path : [string match $pattern $unit] || [string match $pattern $path]} {
+        $region addInst $inst
+        dict unset free $path
+        incr count
+        break
+      }
+    }
+  }
+  puts [format "fences: %s holds %d cells in %.1f %.1f %.1f %.1f" $name $count $x0 $y0 $x1 $y1]
+}
+
+# Stop if a chosen cell belongs to no fence
+if {[dict size $free]} {
+  error "fences: [dict size $free] cells in no fence, such as [lrange [dict keys $free] 0 9]"
+}
+
+save_stage 2_4_fences

@@ -1,0 +1,51 @@
+# Top level power grid
+
+# Connect the supply pins
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Put the mesh straps under the bumps
+# A VDD strap runs through the first bump column and row. Straps repeat at a
+# pitch that divides the lattice, VSS half a pitch after VDD, so every bump
+# sits on a strap of its own net.
+source $::env(FLOW_DIR)/scripts/floorplan_helpers.tcl
+source $::env(LEVEL_DIR)/bump_lattice.tcl
+proc strap_offset {first_centre pitch width} {
+  set offset [expr {fmod($first_centre, $pitch) - $width / 2}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $pitch}]
+  }
+  return $offset
+}
+set m9_offset [strap_offset $bump_x0 $mesh_pitch $mesh_width]
+set m8_offset [strap_offset $bump_y0 $mesh_pitch $mesh_width]
+
+# Build rails on M1 and M2, straps on M5 in the spine and the mesh on M8 and M9
+# The M5 straps stop at the banks, whose own M5 straps the mesh reaches by
+# stacked vias. Vias up to M8 and M9 get wider cut pitches, because the
+# default arrays break the kit's via spacing there.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the banks' M5 straps to the M8 mesh
+define_pdn_grid -name banks -macro -cells rlcrx_bank -voltage_domains CORE
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114
+
+# Join the register files' M4 supply bars to the M5 straps
+define_pdn_grid -name regfiles -macro -cells fakeregfile_32x46 -voltage_domains CORE \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid regfiles -layers {M4 M5}
+
+# Give M8 and M9 the extraction rules' resistance, which the kit's LEF lacks
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,73 @@
+# Top level settings
+
+set design_top rlcrx
+
+# Macros
+# The spine holds two register files, which have a typical view only. The banks
+# come as the hardened partition's abstract, with a view for each corner.
+set bank_abstract [expr {[info exists ::env(BANK_ABSTRACT)] ? $::env(BANK_ABSTRACT) : "build/rlcrx_bank/abstract"}]
+set view_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set macro_names {fakeregfile_32x46 rlcrx_bank}
+set macro_lefs [list $platform_dir/lef/fakeregfile_32x46.lef $bank_abstract/rlcrx_bank.lef]
+set macro_libs [list $nldm_dir/fakeregfile_32x46.lib $bank_abstract/rlcrx_bank_$view_corner.lib]
+
+# Synthesis
+# Flops come from RVT and logic from LVT and SLVT. Flops without a scan twin
+# and the platform's congestion-prone small cells are barred. Each spine unit
+# keeps its own module, so that cells can be counted and placed by unit.
+set synth_flavours(flops) RVT
+set synth_flavours(logic) {LVT SLVT}
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICGx*DC*}
+set synth_parameters {}
+set spine_units {lane_in seg_xbar win_scan status_build dlv_arb thru_pipe axi_slave csr mbist_seq}
+
+# Floorplan
+# The die is four rows of two banks with the spine between the columns. West
+# banks stand R0 and east banks MY, so both banks of a row face the spine.
+set spine_width 70.0
+set channel_height 12.0
+set macro_halo 2.16
+set regfile_gap 2.16
+set site_name asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Spine fences, heights in um from the south edge, around the middle and from
+# the north edge
+set south_height 70.0
+set middle_height 90.0
+set north_height 70.0
+
+# Scan
+# The spine has four chains of its own, on scan ports 32 to 35.
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+set scan_chains 4
+set scan_chain_limit 1500
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+
+# Power grid
+# Rails on M1 and M2 join M5 straps in the spine, and those join the M8 and M9
+# mesh, which also reaches the banks' M5 straps. The mesh pitch divides half the
+# bump pitch, so every bump of either rail sits on a strap of its own net.
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set mesh_width 1.6
+set mesh_pitch 10.0
+set bump_pitch 50.0
+set bump_size 16.0
+
+# Placement
+set place_density 0.55
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
