@@ -1,0 +1,537 @@
+Quilcene-RLCRX specification
+============================
+
+Quilcene-RLCRX is the RLC acknowledged-mode receive reassembly engine of a 5G NR handset modem, built in ASAP7 for 850 MHz at SS, 0.63 V and 100 C. It takes segment descriptors from four MAC lanes, keeps the byte ranges received for every SDU under reassembly, posts each completed SDU to PDCP, moves the receive window and builds STATUS PDUs for the uplink MAC. Payload never passes through the block. The data path writes it to L2 memory, and the descriptors carry its L2 address.
+
+The block has two levels. The partition ``rlcrx_bank`` is hardened once and placed eight times, and the top ``rlcrx`` holds the spine logic, the eight banks and a pass-through bus of another block. Ports, registers and the outcome of colliding requests are specified in the interface document. Figures marked as planning estimates will be replaced by those of the first synthesis.
+
+Protocol
+--------
+
+The block implements the receive side of an AM RLC entity as in 3GPP TS 38.322, section 5.2.3.2, with 12-bit SNs and an AM window of 2,048, for 32 bearers. State variables are compared modulo 4,096 relative to RX_Next, as section 7.1 requires. An SN s lies in the window when (s − RX_Next) mod 4,096 < 2,048, and below RX_Next when that distance is 2,048 or more.
+
+You should expect the following behaviour for each bearer, which the rest of this document maps onto hardware.
+
+* A segment with an SN outside [RX_Next, RX_Next+2048), or of an SN already received, is discarded (section 5.2.3.2.2). Such a segment changes no state. In particular it leaves RX_Next_Highest alone.
+* A segment inside the window is placed. RX_Next_Highest becomes x + 1 when x ≥ RX_Next_Highest. When all bytes of SN x have arrived, the SDU is delivered. When x = RX_Next, RX_Next moves to the first SN above it that is not completely received, and when x = RX_Highest_Status, RX_Highest_Status moves likewise (section 5.2.3.2.3).
+* t-Reassembly starts and stops by the rules of section 5.2.3.2.3 and acts on expiry as in section 5.2.3.2.4.
+* STATUS PDUs are triggered by polling, by t-Reassembly expiry and by a status request through the register block, are held back by t-StatusProhibit, and are built as in section 5.3.4 in the format of section 6.2.2.5.
+
+Deliveries to PDCP are out of order, which section 5.2.3.2.3 allows. The block never reorders them into SN order.
+
+Formats
+~~~~~~~
+
+The MAC descriptor carries bearer, SN, SI, SO, length, the poll bit and the L2 address of the segment's first byte. The PDCP descriptor carries bearer, SN, SDU length and the SDU's L2 base address. A STATUS PDU leaves the block as one 64-bit beat per NACK_SN, with its E1, E2 and E3 flags, SOstart, SOend and NACK range, and then a header beat with bearer, ACK_SN and the number of NACK beats, marked with ``ul_last``. The header comes last because ACK_SN depends on where the report had to stop, and the uplink MAC places it first when it builds the PDU. Bit positions of all three formats are in the interface document.
+
+Inside a bank, a segment is the MAC descriptor without its poll bit (82 bits). The poll bit goes from the lane to the window scanner only.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``lane_in`` (4)
+     - Lane input register holding up to two descriptors, descriptor checks, report of each good SN and poll bit to ``win_scan``
+   * - ``seg_xbar``
+     - A credit counter for each bank's input FIFO, at most one grant a bank a cycle with rotating lane priority, the four lane registers, and a per-bank selection fed straight from them
+   * - ``win_scan``
+     - Window state of 32 bearers, the 512-SN bitmap read engine, RX_Next broadcast, block clears, t-Reassembly, the drain and sweep of a re-establishment
+   * - ``status_build``
+     - STATUS walks, gap reads, NACK ranges, ``ul_budget``, t-StatusProhibit and the ``ul_*`` stream
+   * - ``dlv_arb``
+     - Round-robin collection from eight banks onto two PDCP ports, and a completion report (bearer, SN) of each delivery to ``win_scan``
+   * - ``thru_pipe``
+     - Three register stages of the 272-bit through bus, at the south end, the middle and the north end
+   * - ``axi_slave``, ``csr``
+     - AXI4-Lite protocol in ``axi_clk``, registers, counters, the tick generator and the re-establishment sequencer in ``clk``
+   * - ``mbist_seq``
+     - Start of the nine MBIST controllers, March C- on the two register files, collection of results for all 34 macros
+   * - ``bank_in``
+     - Bank input register and eight-entry FIFO with credit return
+   * - ``slot_pipe``, ``interval_merge``
+     - Issue, tag check, window and duplicate checks, the two merge stages with forwarding, completion
+   * - ``bmp_port``
+     - The bitmap macro port: duplicate reads, completion writes, the write buffer, scanner reads and clears
+   * - ``gap_read``
+     - Gap ranges of one slot for STATUS
+   * - ``dlv_fifo``
+     - Eight-entry delivery FIFO
+   * - ``win_mirror``
+     - RX_Next of 32 bearers as last broadcast, and the per-slot hole flags with their reports
+   * - ``bank_mbist``
+     - March C- controller for the bank's four macros
+
+Memories stand behind wrappers that hold the MBIST collar (``sram_sp_256x64``, ``sram_sp_256x128``, ``rf_1r1w_32x46``), and clock gates behind ``clk_gate``. Each bank has a ``fakeram_256x64`` tag, two ``fakeram_256x128`` interval macros and a ``fakeram_256x64`` bitmap. The spine has two ``fakeregfile_32x46``. That makes 34 macros.
+
+Bank tables
+-----------
+
+SN bits 2:0 select the bank. Within a bank the slot of an SN is {bearer, SN[5:3]}, so a bearer has 64 SNs under reassembly at once over all banks, and SNs that differ by a multiple of 64 share a slot.
+
+.. list-table:: Tag word (64 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 6:1
+     - SN[11:6] of the SDU that holds the slot
+   * - 37:7
+     - SDU base address
+   * - 53:38
+     - SDU length, once the last segment is seen
+   * - 54
+     - last segment seen
+   * - 55
+     - first segment seen (SO 0 received)
+   * - 59:56
+     - interval count
+   * - 63:60
+     - zero
+
+The two interval macros hold up to ``INTERVALS`` byte intervals per slot, four in each 128-bit word as {end[15:0], start[15:0]} at bits 32k, low intervals in the first macro. Intervals are sorted by start, disjoint and non-adjacent (end + 1 < next start). ``INTERVALS`` is 8 as planned and can be set from 4 to 8. The interval macros need no clearing, because a zero interval count makes their contents void.
+
+The bitmap row of SN s is {bearer, s[11:9]} and its bit is s[8:3]. One row in each of the eight banks covers a block of 512 consecutive SNs, and a bearer has eight blocks.
+
+Bank pipeline
+-------------
+
+All four macros are single-port, so a segment takes one read edge and one write edge. Reads fall on even edges and writes on odd edges, and a bank accepts one segment every two cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - ``bank_in`` pops a segment and presents slot and row addresses. The read edge is at the end of the cycle.
+   * - 1
+     - Macro outputs are registered. The bitmap row is merged with the write buffer as it stood at the read edge.
+   * - 2
+     - M1: tag compare, window check against ``win_mirror``, duplicate bit, comparison of the new byte range with every interval. When the segment ahead has the same slot or row, M1 takes it from the forward register instead of the macro data.
+   * - 3
+     - M2: insertion and coalescing, completion, write data driven to the macros with the write edge at the end of the cycle, forward register loaded, hole flag written, delivery pushed.
+
+A segment reads its slot before the segment ahead writes it, so M1 always takes the forward register when slot or row match. The merge loop is then two cycles, from the forward register through M1 and M2 back to it. The forward register is valid for exactly one cycle after M2, and it carries the merged slot and row whether the write went to the macro or to the write buffer.
+
+Checks in M1 are made in this order, and the first that applies decides:
+
+#. An SN outside [mirror, mirror+2048) is dropped (``drop_window``).
+#. An SN whose bitmap bit is set is dropped (``drop_dup``).
+#. A whole SDU (SI 00) completes at once. It frees the slot if the slot holds the same SN and leaves any other slot content alone.
+#. A segment whose slot is valid with another SN[11:6] is dropped (``drop_conflict``). The peer retransmits it after a NACK.
+#. A segment whose merge would need more than ``INTERVALS`` intervals is dropped (``drop_conflict``).
+#. Otherwise the segment is merged, claiming the slot if it is free. The SDU is complete when one interval covers bytes 0 to length − 1 and the last segment has been seen.
+
+On completion the slot is freed, the hole flag cleared, the bitmap bit set and a delivery pushed. The bank holds issue when its delivery FIFO could not take the deliveries of the segments already in the pipeline. The delivery FIFO drains to the spine by ``dlv_pop``, and ``dlv_arb`` reports each delivery to ``win_scan`` in the cycle after it registers it for PDCP.
+
+Bitmap port and write buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every edge of the bitmap macro serves one access. An even edge serves the duplicate read of the segment being issued. An odd edge serves, in this order of priority:
+
+#. a waiting scanner read or block clear, provided the two-row write buffer is not full,
+#. otherwise the completion write of the segment in M2, written straight to the macro,
+#. otherwise the oldest entry of the write buffer.
+
+When a scanner request takes an odd edge that a completion write wanted, the completion row enters the write buffer. A buffered row replaces an older entry of the same row, and a completion written straight to the macro deletes any buffered entry of its row, because the newer row is a superset of the older one. A scanner read returns the macro row merged with every buffered entry of the row, including the row displaced at that same edge. A block clear writes zero and deletes every buffered entry of its row, including a row displaced at that edge.
+
+Scanner requests wait while the buffer is full. While the buffer is full the bank also skips one issue pair, so that three cycles later an odd edge comes free and the buffer drains. Under the sustained workload of three segments an SDU only one odd edge in three carries a completion write, so the buffer drains without a skip and scanner requests never cost an issue pair. With whole SDUs at the bank's limit every odd edge carries a completion, and each scanner request then costs one issue pair.
+
+Gap reads
+~~~~~~~~~
+
+A gap read for STATUS takes the next issue pair ahead of waiting segments and follows the pipeline as a segment would, with the same forwarding, so it reflects every segment issued before it. If the tag holds the SN, the gaps are the missing byte ranges between 0 and the last byte (length − 1 when the last segment has been seen, otherwise an open end {last interval end + 1, 0xFFFF}). If the slot does not hold the SN, the response is one gap {0, 0xFFFF}. The response has one to three beats of up to four pairs in ascending order. Gap reads serve STATUS only, and a STATUS report costs the owning bank one issue pair for each missing SN that it examines.
+
+Hole flags
+~~~~~~~~~~
+
+Each bank keeps a hole flag for each of its 256 slots, written by M2. For a merged segment of a partial SDU the flag is set when the SDU has a missing byte below its highest received byte (more than one interval, or a first interval that does not start at 0), and cleared otherwise. The flag is cleared when the slot is freed or swept.
+
+A bank reports (bearer, SN, flag) in two cases. After M2 merges a segment of a partial SDU whose SN equals the bank's mirrored RX_Next, it reports the new flag. When it receives an RX_Next broadcast for an SN that it owns, it reports that slot's flag one or two cycles later. A merge report takes the report register first, and a broadcast report is then sent the next cycle and samples the flag then, so the last report always carries the latest flag. ``win_scan`` takes a report only when its SN equals the bearer's current RX_Next.
+
+If the slot holds another SN that shares it, the report carries that SN's flag. The flag is only used while RX_Next_Highest = RX_Next + 1, and then no SN above RX_Next has been received, so a shared slot cannot hold one.
+
+Window scanner
+--------------
+
+``win_scan`` holds RX_Next and RX_Next_Highest of all bearers in flops, and RX_Next_Status_Trigger, RX_Highest_Status, the t-Reassembly count and the deferred poll in the two register files. It receives the lane reports, the completion reports of ``dlv_arb`` and the hole reports of the banks.
+
+Lane reports
+~~~~~~~~~~~~
+
+A lane report of SN x for a bearer whose window holds x raises RX_Next_Highest to x + 1 when x ≥ RX_Next_Highest, and then runs the t-Reassembly rules. A report of an SN outside the window is ignored. The bank may still drop the segment as a duplicate or a conflict, which then looks like a lost segment and starts t-Reassembly as one would.
+
+Scans
+~~~~~
+
+The scanner judges every completion against its own state, never against a bank's mirror. While no scan of the bearer runs, a completion equal to RX_Next requests a scan from RX_Next, and a completion equal to RX_Highest_Status requests a scan from RX_Highest_Status. A completion of the bearer that arrives between a scan's first read request and its result sets the bearer's pending flag, and when the scan ends with the flag set, both a scan from RX_Next and a scan from RX_Highest_Status run again. One engine serves all bearers in round-robin order.
+
+A scan reads the block that holds its start from all eight banks (512 bits) and finds the first SN at or above the start whose bit reads as missing. Three rules decide how a bit reads:
+
+* An SN below the current RX_Next reads as received, whatever its bit holds.
+* An SN at or above RX_Next_Highest reads as missing.
+* Any other SN reads as its bit.
+
+An RX_Next scan that finds no missing SN in its block sets RX_Next to the next block's base, broadcasts it, clears the block it left in all eight banks, and only then reads the next block. RX_Next therefore never passes a block's base plus 2,048, where the block's SNs come back into the window, before that block is clear. When the scan finds a missing SN, RX_Next takes that SN and is broadcast. A clear is sent no earlier than the cycle after its broadcast, and the broadcast and the clear request pass the same register into the bank, so the bank's mirror has moved before the clear is written.
+
+An RX_Highest_Status scan goes on block by block without clearing. Whenever RX_Next moves, RX_Highest_Status is raised to RX_Next if it would otherwise lie below it, so RX_Highest_Status never stays below RX_Next.
+
+t-Reassembly
+~~~~~~~~~~~~
+
+Timers count ticks of the tick generator, one every TICK_DIV + 1 cycles, so a timer runs between T and T + 1 ticks. t-Reassembly starts and stops as in section 5.2.3.2.3, after each lane report and each RX_Next move. Where the rules ask whether SDU RX_Next has a missing byte below its last received byte, ``win_scan`` uses the last hole report for RX_Next. After RX_Next moves, the bearer's timer decision waits for the hole report of the new RX_Next, which the owning bank sends within two cycles of the broadcast.
+
+On expiry (section 5.2.3.2.4) the scanner runs an RX_Highest_Status scan from RX_Next_Status_Trigger, or from RX_Highest_Status if that is higher. Placements of the bearer neither start nor stop the timer until that scan ends. The timer then restarts when RX_Next_Highest > RX_Highest_Status + 1, or when RX_Next_Highest = RX_Highest_Status + 1 and SDU RX_Highest_Status has a hole. The hole is known from the last report when RX_Highest_Status equals RX_Next, and is assumed present otherwise. This assumption costs at most one further timer run, after which RX_Highest_Status reaches RX_Next_Highest. The start and stop rules then run once more, and the expiry triggers a STATUS report.
+
+STATUS builder
+--------------
+
+A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1 for the bearer in BEARER_SEL. A poll of SN x triggers at once when x < RX_Highest_Status or x ≥ RX_Next + 2,048, and is otherwise deferred until RX_Highest_Status passes x (section 5.3.4). While t-StatusProhibit runs, triggers are merged into one report sent when it expires. The timer starts when the header beat is accepted.
+
+``status_build`` samples ``ul_budget``, RX_Next and RX_Highest_Status when a report starts, and walks the bitmap from RX_Next up to RX_Highest_Status with the scanner's read engine. Every SN below the bearer's current RX_Next reads as received, because its block may have been cleared while ``ul_ready`` held the walk. For each missing SN the builder asks the owning bank for its gaps. A response of the single gap {0, 0xFFFF} marks the SN as wholly missing, and runs of wholly missing SNs become one NACK entry with a NACK range of up to 255. Any other response gives one NACK entry for each gap, with SOstart and SOend.
+
+The builder stops before the first NACK entry that would not fit in the budget and sets ACK_SN to the first SN not reported. Otherwise ACK_SN is RX_Highest_Status. Every SN below ACK_SN that is not in a NACK entry has been delivered. A budget too small for the header beat sends nothing, and the trigger stays pending.
+
+Initialization, reset and re-establishment
+------------------------------------------
+
+Initialization sweep
+~~~~~~~~~~~~~~~~~~~~
+
+Reset flops do not touch macro contents. After every core reset, and when ``mbist_mode`` falls, each bank writes zero to one tag word and one bitmap row a cycle for 256 cycles, and clears its hole flags and mirrors. ``win_scan`` writes the initial state of every bearer into both register files in 32 cycles and clears its RX_Next and RX_Next_Highest flops. Every port holds its ready low until the sweep ends.
+
+Resets of one domain
+~~~~~~~~~~~~~~~~~~~~
+
+Nothing in the block is asynchronous, and it has no synchronizers. Flops that need a reset use a synchronous one, because no ASAP7 scan flop has an asynchronous reset. The core reset passes two register stages in the spine and one in each bank, and the functional reset adds one more in each.
+
+* ``rst_n`` alone resets the core domain. Segments in flight, deliveries, STATUS beats and configuration are lost, counters clear, and the sweep follows. The AXI port accepts no address until the sweep ends. A request that ``axi_slave`` had already handed to ``csr`` is served when the core reset ends.
+* ``axi_rst_n`` alone clears the AXI protocol state and nothing else. Configuration lives in the core domain and is kept.
+* ``mbist_mode`` holds every unit except ``axi_slave``, ``csr``, ``mbist_seq``, the bank MBIST controllers and ``thru_pipe`` in reset. Configuration and counters are kept, and the sweep runs when the mode ends.
+* The ``thru_pipe`` flops have no reset and no clock gate. Neither ``rst_n`` nor ``mbist_mode`` acts on them, and they flush from ``thru_in`` within three cycles.
+
+Re-establishment
+~~~~~~~~~~~~~~~~
+
+A write of a bearer number to REEST starts a re-establishment, and REEST bit 31 reads 1 until it ends. ``csr`` first holds all four lanes (``mac_ready`` low for every bearer, because re-establishment is rare and a global drain is simple). It then waits until the pipeline is drained, meaning that every crossbar credit is home, no lane holds a descriptor, no bank has a delivery, no PDCP port is valid, and the scanner and STATUS builder are idle, all for eight consecutive cycles, which covers the bank pipeline. Only then does it send ``reest_valid`` with the bearer to the banks and ``win_scan``.
+
+Each bank then clears the bearer's eight tag words, eight bitmap rows and eight hole flags, and sets its mirror of the bearer to 0. ``win_scan`` sets the bearer's RX_Next and RX_Next_Highest flops to 0, writes the initial register-file entry, drops any pending request of the bearer and broadcasts RX_Next = 0. When ``sweep_busy`` of all banks and ``win_scan``'s ``reest_busy`` are low, the lanes are released.
+
+MBIST and scan
+--------------
+
+Each bank has its own March C- controller and collars, and ``mbist_seq`` runs the ninth controller on the two register files. A write of CTRL bit 0 while ``mbist_mode`` = 1 starts all nine together. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) takes 10 operations a word, so a 256-word macro takes 2,560 cycles with the data backgrounds all zeros and all ones. The 256x64 and 256x128 macros of a bank run at the same time. The register files take 320 cycles in parallel. The sequencer adds its start and collection, and a run ends within 2,600 cycles, under the 3,000 required. Results are pass or fail and the first failing address of each of the 34 macros. MBIST destroys macro contents, and the sweep that ends ``mbist`` mode restores them.
+
+Scan is full, with clock gates that take ``test_mode`` on their test enable. Each bank has four chains and the spine four, 36 in all, and no chain exceeds 1,500 flops. Because ASAP7's scan flop has only a QN output, a chain inverts at every flop, and the shift test expects it. In shift mode the tester drives both clock ports with one 100 MHz waveform, so one chain can hold flops of both domains behind a lockup latch.
+
+Floorplan and clocking
+----------------------
+
+The die is a tall strip of about 176 µm by 1,090 µm. The banks sit in four rows with one mirrored pair per row, west and east of a north-south spine 70 µm wide, with channels of at most 12 µm between rows. Bank b sits in row b/2 (row 0 south), west for even b and east for odd b. West banks are placed R0 and east banks MY, so the two banks of a row present each pin at the same height.
+
+Inside a bank the four macros stand in one column against the outer edge with their pins toward the spine. From north to south they are tag, intervals high, intervals low and bitmap. The merge logic lies beside the interval macros, and every bank port is on the spine edge.
+
+The spine runs south to north in the order of the data. Lane inputs, the crossbar and the first through-bus stage are at the south end. ``win_scan`` with its two register files, ``mbist_seq``, ``csr`` and the second through-bus stage are in the middle, opposite the west-edge AXI and test pins, which reach the spine through the channel between rows 1 and 2. ``dlv_arb``, ``status_build`` and the third through-bus stage are at the north end.
+
+Every bank input and output is registered inside the bank. The spine drives bank inputs from its own unit registers and captures bank outputs in the consuming unit, so a bank port path is flop to flop with one cycle for up to 1,000 µm of repeated spine wire and one level of selection. The bank's port budgets therefore hold in all eight placements, and the spine adds no register of its own at the bank edge.
+
+Banks route on M1 to M5 and hold their supply straps on M5. The top routes signals up to M7 and places its power mesh on M8 and M9, with stacked vias down to the banks' M5 straps. Power enters at flip-chip bumps on M9, one every 50 µm for each rail, which gives about 3 by 21 bumps a rail on this die. The IR analysis takes them as source points on the straps under each bump.
+
+``clk`` enters at the west edge in the middle and is distributed up and down the spine, with one clock pin per bank on its spine edge. ``axi_clk`` is generated from ``clk`` in the SoC by division by two, with aligned rising edges. It is a generated clock of ``clk`` in the constraints, and a path between the two domains is an ordinary single-cycle path of 1.176 ns. In ``func`` and ``mbist`` the clocks run at 1.176 ns and 2.352 ns, and in ``shift`` both run at 10 ns.
+
+Sizes and margins
+-----------------
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The budget is 20,000 cells a bank and 17,000 in the spine, 177,000 in all. A bank is estimated at 3,300 µm² of cells with scan and repair and 4,213 µm² of macros, which at 54% utilization gives a core of (3,300 + 4,213) / 0.54 = 13,900 µm², about 53 µm by 262 µm. Two banks and the spine give a width of 2 × 53 + 70 = 176 µm. Four rows and three channels give 4 × 262 + 3 × 12 = 1,084 µm, and the die edge brings it to about 1,090 µm. These are planning estimates.
+
+Flops
+~~~~~
+
+Four chains of 1,500 hold 6,000 flops, and each bank and the spine are held to 5,600. The unit figures below are planning estimates to be replaced by the first synthesis.
+
+.. list-table:: Bank flops (planning estimate)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Basis
+   * - ``bank_in``
+     - 750
+     - input register 83, FIFO 8 × 82, pointers and credit
+   * - ``slot_pipe``, ``interval_merge``
+     - 1,460
+     - macro output registers 384, M1 stage 500, M2 and forward register 400, issue and addresses
+   * - ``bmp_port``
+     - 220
+     - write buffer 2 × 72, request and response registers
+   * - ``win_mirror`` and hole flags
+     - 675
+     - mirrors 32 × 12, hole flags 256, report register
+   * - ``gap_read``
+     - 175
+     - response beat 128, count, state
+   * - ``dlv_fifo``
+     - 585
+     - FIFO 8 × 64, output register
+   * - ``bank_mbist``
+     - 120
+     - address, operation, fail flags and addresses
+   * - reset, mode, drop pulses
+     - 30
+     -
+   * - total
+     - 4,015
+     - limit 5,600
+
+.. list-table:: Spine flops (planning estimate)
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Basis
+   * - ``lane_in`` (4)
+     - 860
+     - two descriptors of 97 bits a lane, checks, report
+   * - ``seg_xbar``
+     - 390
+     - lane registers 4 × 82, bank selections, credit counters 8 × 4
+   * - ``win_scan``
+     - 1,460
+     - RX_Next and RX_Next_Highest 32 × 24, block capture 512, request flags, engine state
+   * - ``status_build``
+     - 450
+     - gap capture 133, beat staging 128, walk state, budget
+   * - ``dlv_arb``
+     - 180
+     - PDCP registers 2 × 65, completion reports, pops
+   * - ``thru_pipe``
+     - 816
+     - 3 × 272
+   * - ``axi_slave``
+     - 120
+     - address, data, strobes, responses
+   * - ``csr``
+     - 430
+     - configuration 101, counters 8 × 32, tick, re-establishment sequencer
+   * - ``mbist_seq``
+     - 390
+     - fail flags 34, failing addresses 34 × 8, register-file controller
+   * - reset and mode pipeline
+     - 6
+     -
+   * - total
+     - 5,102
+     - limit 5,600
+
+Latency
+~~~~~~~
+
+Latency counts from the cycle in which the completing segment is accepted on a lane to the first cycle in which its descriptor is valid on a PDCP port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, at zero load
+     - Cycles
+   * - lane register, crossbar grant and register
+     - 2
+   * - spine wire, bank input register
+     - 1
+   * - issue, macro read registered, M1, M2
+     - 4
+   * - bank delivery register
+     - 1
+   * - spine wire and arbiter, PDCP register
+     - 1
+   * - a write edge that delays issue
+     - 1
+   * - total
+     - 10
+
+Under the sustained workload banks complete in clusters, so a completing segment can wait two cycles for its bank and two for a PDCP port at once. The bound is then 10 + 2 + 2 = 14 cycles, the required limit with nothing to spare, and the testbench measures this joint worst case.
+
+Throughput
+~~~~~~~~~~
+
+A bank accepts one segment every two cycles, so eight banks sustain four segments a cycle when SNs are spread over the banks. Two PDCP ports carry two deliveries a cycle, so four segments a cycle hold only while SDUs average at least two segments. Whole SDUs run at two segments a cycle. The sustained workload feeds four distinct banks every cycle with three segments an SDU, no loss and no poll, so the PDCP ports carry 1.33 deliveries a cycle and no gap read takes an issue pair.
+
+The testbench reports ``FIGURE segments_per_kcycle N`` (accepted segments per 1,000 cycles over the measured window), ``FIGURE latency_max_cycles N`` and, in its MBIST run, ``FIGURE mbist_cycles N``.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The static IR limit of 3% of 0.63 V (18.9 mV) is split into 1.0% (6.3 mV) inside a bank and 2.0% (12.6 mV) at the top, because the two drops add. Macro power for IR is 2 mW for a 256x64, 3.5 mW for a 256x128 and 1 mW for a 32x46, so a bank's macros draw 2 × 2 + 2 × 3.5 = 11 mW, and all 34 macros draw 90 mW. Logic power comes from the sustained workload's activity.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Period
+     - 1,176 ps, 35 ps setup and 8 ps hold uncertainty, 5% OCV
+   * - Macro paths
+     - At least 60 ps setup slack in ``func``. The macro views are typical only, so they carry a 10% derate and their figures are estimates. The 218 ps clock-to-output of a macro lands in a register.
+   * - Bank ports
+     - Flop to flop across the spine in one cycle, up to 1,000 µm of repeated wire and one selection
+   * - External ports
+     - As in the interface document, 590 ps for the MAC lanes, 530 ps for PDCP, 470 ps for the uplink MAC, 650 ps for the through bus and 940 ps for AXI4-Lite
+   * - Same-slot merge loop
+     - Two cycles, forward register through M1 and M2
+   * - Threshold voltage
+     - RVT for flops and clock buffers, LVT for logic, SLVT at most 32% of cells
+
+Model checking
+--------------
+
+The protocol rules (segment order, duplicates, slot conflicts, window movement, block clears and STATUS) were checked in two Murphi models before the bank and scanner RTL was written. ``make model`` builds and runs them and fails on any error, crash or time-out. Each model has a switch for every rule that a counterexample forced, so ``MODEL_OFF=RULE_NAME`` shows that counterexample again.
+
+Message model
+~~~~~~~~~~~~~
+
+``model/murphi/rlc_messages.m`` covers the peer, the lanes, two banks, the window scanner and the STATUS builder, with every internal message as a queue that may be served at any time. A message that its receiver does not expect in its state is an error. The model checks that every SDU is delivered once and only when all its bytes arrived, that every SDU below RX_Next is delivered, that the bitmap matches the deliveries inside the window, that RX_Next ≤ RX_Highest_Status ≤ RX_Next_Highest ≤ RX_Next + window, that a STATUS PDU never acknowledges an SDU that was not delivered or reports a delivered one as missing, that scans settle with RX_Next and RX_Highest_Status on missing SDUs, and that the hole flag is right when the block is quiet. From every state a state must be reachable in which the peer has all SDUs acknowledged.
+
+The model is cut down to the following sizes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Design
+     - Model
+   * - SN space, window
+     - 4,096, 2,048
+     - 8, 4
+   * - SNs a block, blocks
+     - 512, 8
+     - 2, 4
+   * - banks, slots a bank for one bearer
+     - 8, 8
+     - 2, 1 (SNs two apart share a slot)
+   * - bearers
+     - 32
+     - 1
+   * - SDU
+     - any length
+     - two bytes sent as first and last segment, or whole
+   * - SDUs a run
+     - unbounded
+     - 3, or 2 with one re-establishment
+   * - segments between peer and banks
+     - many
+     - one at a time, late copies up to two SDUs back
+   * - NACK entries in a STATUS PDU
+     - up to the budget
+     - one, then the report stops
+
+It leaves out t-StatusProhibit, polling (a STATUS request may come at any time instead), gap ranges (the walk reads the bitmap only), interval overflow, the delivery ports and MBIST. Hole reports and block reads are served when they are sent, and t-Reassembly expires only while the scanner is idle. The run starts as RX_Next has just left the last block, with that block's bits still set and its clear to come, so a stale block is exercised without wrapping the SN space.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/murphi/bank_pipeline.m`` models one bank cycle by cycle with its tables: input FIFO, tag, intervals (bytes received), bitmap, write buffer, forward register, the issue, read, M1 and M2 stages, the scanner read and clear requests, the delivery FIFO, the completion reports and the scanner's pending flag. It has only the stalls and bypasses stated above. It checks that every SDU is delivered once and only when all its bytes arrived, that RX_Next only passes delivered SDUs, that the bitmap matches the deliveries when the bank is idle, that no row is cleared inside the bank's window, that the write buffer never overflows, and that from every state the bank can drain to idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Design
+     - Model
+   * - bearers, SNs, window
+     - 32, 4,096, 2,048
+     - 1, 8, 4
+   * - SNs a bitmap row, slots for the bearer
+     - 64, 8
+     - 2, 2
+   * - input FIFO, delivery FIFO
+     - 8, 8
+     - 2, 3
+   * - segments a run
+     - unbounded
+     - 4, offered from RX_Next − 1 to RX_Next + 4
+   * - SDU
+     - any length
+     - two bytes, or whole
+
+It leaves out gap reads, hole flags, interval capacity, RX_Highest_Status, several bearers, MBIST and the re-establishment sweep. The broadcast and the scanner request each pass one register, and completion reports pass the delivery FIFO and one register.
+
+Results
+~~~~~~~
+
+``make model`` gave the following on this machine with four threads. Most of each run's time goes to the check that every state can still reach the goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``rlc_messages``
+     - 7,352,326
+     - 35,183,588
+     - 206 s
+     - no error
+   * - ``rlc_messages`` with one re-establishment (2 SDUs)
+     - 853,507
+     - 3,883,423
+     - 26 s
+     - no error
+   * - ``bank_pipeline``
+     - 3,381,627
+     - 13,131,294
+     - 143 s
+     - no error
+
+Findings
+~~~~~~~~
+
+Each counterexample below changed a rule of this specification and is a case for the testbench. The state counts are those at which a one-thread run found the error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Rule switched off
+     - Counterexample
+     - Rule in this specification
+   * - ``RULE_BELOW_RX_NEXT``
+     - A scan sees SN RX_Next completed before its completion report arrives and moves RX_Next. The report then matches neither RX_Next nor RX_Highest_Status, so RX_Highest_Status stays below RX_Next (917 states).
+     - An SN below RX_Next reads as received, and RX_Highest_Status is raised to RX_Next.
+   * - ``RULE_LANE_WINDOW``
+     - With RX_Next = 2 a late first segment of SN 0 raises RX_Next_Highest to 1, outside the window (5,688 states).
+     - A lane report outside the window changes no state.
+   * - ``RULE_RESCAN_BOTH``
+     - RX_Next = 0 and RX_Highest_Status = 1. SN 1 completes during an expiry scan, the pending flag repeats only the RX_Next scan, and RX_Highest_Status stays on a delivered SDU (51,876 states).
+     - A pending flag repeats both scans.
+   * - ``RULE_DRAIN``
+     - A re-establishment sweeps while a block read is in flight. The stale result moves the new RX_Next past an SDU that was never delivered (7,537 states).
+     - The sweep waits until the pipeline is drained.
+   * - ``RULE_FORWARD``
+     - Two segments of one SN back to back in a bank. The second reads the slot before the first writes it, completes the SDU a second time and delivers it twice (1,175,760 states).
+     - M1 takes the forward register whenever slot or row match.
+   * - ``RULE_BUFFER_AT_READ``
+     - A whole SDU completes on the edge a scanner read takes, so its row waits in the write buffer. A repeat of the SDU issued next reads the macro row, is too late for the forward register, and is delivered a second time (3,104,616 states).
+     - The read data is merged with the write buffer as it stood at the read edge.
+   * - ``RULE_READ_MERGE``
+     - SN 1 completes on the edge a scanner read of its row takes. The read returns the macro row without it, the completion report restarts the scan before the buffer drains, and RX_Next stays on a delivered SDU (3,198,212 states).
+     - A scanner read returns the row merged with the write buffer, including the row displaced at that edge.
+   * - ``RULE_SUPERSEDE``
+     - A completion row waits in the buffer, and a later completion of the same row is written straight to the macro. The older buffered row then drains over it and loses the later bit (3,099,118 states).
+     - A completion written to the macro deletes buffered entries of its row, and a buffered row replaces an older entry of the same row.
+
+Other rules were decided without a counterexample. With ``RULE_CLEAR_CANCEL``, ``RULE_WAIT_FULL``, ``RULE_SKIP_ISSUE`` or ``RULE_PENDING`` off the pipeline model still passed. At four segments a run the write buffer never fills, so the wait and skip rules of the write buffer are not checked by the model and rest on the testbench (a whole-SDU workload at the bank's limit while RX_Next advances). The pending flag matters only together with RX_Highest_Status, which the message model covers. The clear that cancels buffered writes is kept as a guard, because a completion to a row being cleared would need an SN below RX_Next. With ``RULE_BLOCK_STEP`` or ``RULE_STOP_AT_HIGHEST`` off the message model did not finish within the time limit on one thread, so the block-by-block clearing and the stop at RX_Next_Highest stand as decisions. Without them RX_Next could jump past a block's base plus 2,048 before its clear, and a scan that counts SNs below RX_Next as received could run round the SN space.
