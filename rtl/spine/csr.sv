@@ -100,7 +100,19 @@ module csr
   logic [9:0] word;
   logic       low_byte;
 
-  assign access = req & !ack;
+  // Answer a request in its second cycle. The MBIST results come from the banks'
+  // controllers across the spine, so their selection gets a cycle of its own.
+  logic req_seen;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      req_seen <= 1'b0;
+    end else begin
+      req_seen <= req;
+    end
+  end
+
+  assign access = req & req_seen & !ack;
   assign write = access & req_write & (req_addr[1:0] == 2'd0);
   assign word = req_addr[11:2];
   assign low_byte = req_wstrb[0];
@@ -348,6 +360,19 @@ module csr
 
   assign macro = word[5:0];
 
+  // select the addressed MBIST result
+  logic [8:0] mbist_result;
+
+  always_ff @(posedge clk) begin
+    mbist_result <= 9'd0;
+
+    for (int m = 0; m < MACROS; m++) begin
+      if (macro == 6'(m)) begin
+        mbist_result <= {mbist_fail[m], mbist_fail_addr[8*m +: 8]};
+      end
+    end
+  end
+
   always_comb begin
     read_data = 32'd0;
     mapped = 1'b1;
@@ -376,7 +401,7 @@ module csr
       default: begin
         // MBIST results
         if (word[9:6] == REG_MBIST_BASE[11:8] && macro < 6'(MACROS)) begin
-          read_data = {mbist_fail[macro], 23'd0, mbist_fail_addr[8*macro +: 8]};
+          read_data = {mbist_result[8], 23'd0, mbist_result[7:0]};
         end else begin
           mapped = 1'b0;
         end
@@ -389,7 +414,7 @@ module csr
     if (!core_rst_n) begin
       ack <= 1'b0;
     end else begin
-      ack <= req;
+      ack <= req & req_seen;
     end
   end
 
