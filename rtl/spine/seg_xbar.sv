@@ -1,0 +1,127 @@
+// Segment crossbar
+
+module seg_xbar
+  import rlcrx_pkg::*;
+(
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            test_mode,
+
+  input  logic [LANES-1:0]                lane_valid,
+  input  logic [LANES-1:0][SEG_BITS-1:0]  lane_desc,
+  input  logic [LANES-1:0][2:0]           lane_bank,
+  output logic [LANES-1:0]                lane_grant,
+
+  output logic [BANKS-1:0]                seg_valid,
+  output logic [BANKS-1:0][SEG_BITS-1:0]  seg_desc,
+  input  logic [BANKS-1:0]                seg_credit,
+
+  output logic                            xbar_idle
+);
+
+  // bank state
+  logic [BANKS-1:0][3:0] credit;
+  logic [BANKS-1:0][1:0] priority_lane;
+  logic [BANKS-1:0]      bank_grant;
+  logic [BANKS-1:0][1:0] bank_lane;
+
+  // grant one lane per bank, starting at the bank's priority lane
+  always_comb begin
+    lane_grant = '0;
+    bank_grant = '0;
+    bank_lane = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < LANES; k++) begin
+        logic [1:0] lane;
+        lane = priority_lane[b] + k[1:0];
+        if (!bank_grant[b] && lane_valid[lane] && lane_bank[lane] == b[2:0]
+            && credit[b] != '0) begin
+          bank_grant[b] = 1'b1;
+          bank_lane[b] = lane;
+          lane_grant[lane] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // credits and priority
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        credit[b] <= 4'd8;
+        priority_lane[b] <= 2'd0;
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        credit[b] <= credit[b] - {3'd0, bank_grant[b]} + {3'd0, seg_credit[b]};
+        if (bank_grant[b]) begin
+          priority_lane[b] <= bank_lane[b] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // crossbar register
+  logic [LANES-1:0][SEG_BITS-1:0] held_desc;
+  logic [BANKS-1:0]               held_valid;
+  logic [BANKS-1:0][1:0]          held_lane;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    logic                held_clk;
+    logic [SEG_BITS-1:0] held_data;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_grant[i]),
+      .test_enable (test_mode),
+      .gclk        (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held_data <= lane_desc[i];
+    end
+
+    assign held_desc[i] = held_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+    end else begin
+      held_valid <= bank_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    held_lane <= bank_lane;
+  end
+
+  // select each bank's segment
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      seg_valid[b] = held_valid[b];
+      seg_desc[b] = held_desc[held_lane[b]];
+    end
+  end
+
+  // report idle for the re-establish drain
+  logic credits_home;
+
+  always_comb begin
+    credits_home = 1'b1;
+    for (int b = 0; b < BANKS; b++) begin
+      if (credit[b] != 4'd8) begin
+        credits_home = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xbar_idle <= 1'b0;
+    end else begin
+      xbar_idle <= credits_home & ~(|lane_valid);
+    end
+  end
+
+endmodule
