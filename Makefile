@@ -33,22 +33,28 @@ BANK_RTL ?= $(ROOT)/rtl/common/rlcrx_pkg.sv \
   $(filter-out %/rlcrx_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/common/*.sv))) \
   $(sort $(wildcard $(ROOT)/rtl/bank/*.sv))
 BANK_SETUP := $(ROOT)/flow/scripts/setup.tcl $(ROOT)/flow/scripts/libraries.tcl $(BANK_SETTINGS) $(BANK_SDC)
+BANK_MODE_SDCS := $(BANK_SDC) $(subst _func,_mbist,$(BANK_SDC)) $(subst _func,_shift,$(BANK_SDC))
 BANK_ENV = FLOW_DIR=$(ROOT)/flow LEVEL_DIR=$(BANK_FLOW) SETTINGS=$(BANK_SETTINGS) \
   BUILD_DIR=$(BANK_BUILD) REPORT_DIR=$(BANK_BUILD)/reports SDC_FILE=$(BANK_SDC) THREADS=$(THREADS)
 BANK_STAMPS := $(BANK_BUILD)/stamps
 
 # bank_step(stage, script, input, settings): one layout session, timed
+# A session that runs past BANK_STAGE_LIMIT seconds is not converging and
+# is stopped.
+BANK_STAGE_LIMIT ?= 2700
 define bank_step
 @mkdir -p $(BANK_BUILD)/logs $(BANK_BUILD)/reports
 @echo "$(BANK) $(1): running, log in $(BANK_BUILD)/logs/$(1).log"
 @start=$$(date +%s); \
-  $(BANK_ENV) INPUT=$(3) $(4) $(call run_layout,$(2),$(BANK_BUILD)/logs/$(1).log); \
+  $(BANK_ENV) INPUT=$(3) $(4) $(call run_layout_limited,$(2),$(BANK_BUILD)/logs/$(1).log,$(BANK_STAGE_LIMIT)); \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BANK_BUILD)/logs/runtime.txt
 endef
 
 .PHONY: $(BANK)-synth $(BANK)-floorplan $(BANK)-scan $(BANK)-pdn $(BANK)-gpl $(BANK)-stitch \
-  $(BANK)-place $(BANK)-abstract $(BANK)-ci $(BANK)-equiv $(BANK)-check-layout $(BANK)-clean
-bank: $(BANK)-abstract
+  $(BANK)-place $(BANK)-cts $(BANK)-grt $(BANK)-route $(BANK)-final $(BANK)-gds $(BANK)-maps \
+  $(BANK)-images $(BANK)-views $(BANK)-abstract $(BANK)-signoff-timing $(BANK)-signoff \
+  $(BANK)-ci $(BANK)-equiv $(BANK)-check-layout $(BANK)-clean
+bank: $(BANK)-views
 $(BANK)-synth: $(BANK_BUILD)/1_synth.v
 $(BANK)-floorplan: $(BANK_BUILD)/2_1_floorplan.odb
 $(BANK)-scan: $(BANK_BUILD)/2_2_scan.odb
@@ -56,7 +62,15 @@ $(BANK)-pdn: $(BANK_BUILD)/2_3_pdn.odb
 $(BANK)-gpl: $(BANK_BUILD)/3_1_gpl.odb
 $(BANK)-stitch: $(BANK_BUILD)/3_2_stitch.odb
 $(BANK)-place: $(BANK_BUILD)/3_3_place.odb
+$(BANK)-cts: $(BANK_BUILD)/4_1_cts.odb
+$(BANK)-grt: $(BANK_BUILD)/5_1_grt.odb
+$(BANK)-route: $(BANK_BUILD)/5_2_route.odb
+$(BANK)-final: $(BANK_BUILD)/final.odb
+$(BANK)-gds: $(BANK_BUILD)/final.gds
+$(BANK)-maps: $(BANK_BUILD)/scan_chains.map $(BANK_BUILD)/mbist_map.txt
+$(BANK)-images: $(ROOT)/doc/images/$(BANK)_layout.png $(ROOT)/doc/images/$(BANK)_placed.png
 $(BANK)-abstract: $(BANK_BUILD)/abstract/$(BANK).lef
+$(BANK)-views: $(BANK)-abstract $(BANK)-gds $(BANK)-maps
 
 # Synthesis
 $(BANK_STAMPS)/synth: FORCE
@@ -105,13 +119,76 @@ $(BANK_STAMPS)/place: $(BANK_BUILD)/3_2_stitch.odb FORCE
 $(BANK_BUILD)/3_3_place.odb: $(BANK_STAMPS)/place
 	$(call bank_step,3_3_place,$(ROOT)/flow/scripts/place.tcl,$(BANK_BUILD)/3_2_stitch.odb)
 
-# Abstract and timing views for the top, one corner a session
-$(BANK_STAMPS)/abstract: $(BANK_BUILD)/3_3_place.odb FORCE
+# Clock tree, then setup and hold repair at both corners
+BANK_CORNERS := CORNERS="slow fast"
+$(BANK_STAMPS)/cts: $(BANK_BUILD)/3_3_place.odb FORCE
+	$(call content_stamp,$< $(BANK_SETUP) $(ROOT)/flow/scripts/cts.tcl $(ROOT)/flow/scripts/floorplan_helpers.tcl $(ROOT)/flow/scripts/repair.tcl $(BANK_MODE_SDCS),$(LAYOUT_VERSION))
+$(BANK_BUILD)/4_1_cts.odb: $(BANK_STAMPS)/cts
+	$(call bank_step,4_1_cts,$(ROOT)/flow/scripts/cts.tcl,$(BANK_BUILD)/3_3_place.odb,$(BANK_CORNERS))
+
+# Global route, judged and repaired on its wires
+$(BANK_STAMPS)/grt: $(BANK_BUILD)/4_1_cts.odb FORCE
+	$(call content_stamp,$< $(BANK_SETUP) $(ROOT)/flow/scripts/global_route.tcl $(ROOT)/flow/scripts/repair.tcl $(BANK_MODE_SDCS),$(LAYOUT_VERSION))
+$(BANK_BUILD)/5_1_grt.odb: $(BANK_STAMPS)/grt
+	$(call bank_step,5_1_grt,$(ROOT)/flow/scripts/global_route.tcl,$(BANK_BUILD)/4_1_cts.odb,$(BANK_CORNERS))
+
+# Detailed route
+$(BANK_STAMPS)/route: $(BANK_BUILD)/5_1_grt.odb FORCE
+	$(call content_stamp,$< $(BANK_SETUP) $(ROOT)/flow/scripts/detail_route.tcl $(ROOT)/flow/scripts/repair.tcl $(BANK_MODE_SDCS),$(LAYOUT_VERSION))
+$(BANK_BUILD)/5_2_route.odb: $(BANK_STAMPS)/route
+	$(call bank_step,5_2_route,$(ROOT)/flow/scripts/detail_route.tcl,$(BANK_BUILD)/5_1_grt.odb,$(BANK_CORNERS))
+
+# Fill, final database, DEF and netlist, then timing on extracted wires
+$(BANK_STAMPS)/final: $(BANK_BUILD)/5_2_route.odb $(BANK_BUILD)/scan_chains.map FORCE
+	$(call content_stamp,$(filter-out FORCE,$^) $(BANK_SETUP) $(ROOT)/flow/scripts/final.tcl $(ROOT)/flow/scripts/repair.tcl $(BANK_MODE_SDCS),$(LAYOUT_VERSION))
+$(BANK_BUILD)/final.odb: $(BANK_STAMPS)/final
+	$(call bank_step,6_final,$(ROOT)/flow/scripts/final.tcl,$(BANK_BUILD)/5_2_route.odb,$(BANK_CORNERS))
+$(BANK_BUILD)/final.def $(BANK_BUILD)/final.v: $(BANK_BUILD)/final.odb
+
+# GDS: the final DEF streamed with the cells' layouts, cells kept as instances
+$(BANK_BUILD)/final.gds: $(BANK_BUILD)/final.def $(ROOT)/flow/scripts/stream_gds.py
+	@echo "$(BANK) gds: running, log in $(BANK_BUILD)/logs/6_gds.log"
+	@start=$$(date +%s); \
+	  DEF_FILE=$(BANK_BUILD)/final.def GDS_FILE=$@ DESIGN_TOP=$(BANK) $(call run_stream,$(ROOT)/flow/scripts/stream_gds.py,$(BANK_BUILD)/logs/6_gds.log); \
+	  echo "6_gds $$(( $$(date +%s) - start )) s" | tee -a $(BANK_BUILD)/logs/runtime.txt
+
+# Hand-off maps
+# The scan stitch writes the chain map.
+$(BANK_BUILD)/scan_chains.map: $(BANK_BUILD)/3_2_stitch.odb
+$(BANK_STAMPS)/mbist_map: $(BANK_BUILD)/final.odb FORCE
+	$(call content_stamp,$< $(BANK_SETUP) $(ROOT)/flow/scripts/mbist_map.tcl,$(LAYOUT_VERSION))
+$(BANK_BUILD)/mbist_map.txt: $(BANK_STAMPS)/mbist_map
+	$(call bank_step,mbist_map,$(ROOT)/flow/scripts/mbist_map.tcl,$(BANK_BUILD)/final.odb)
+
+# Layout pictures for the documents
+# The pictures are generated files: flow/scripts/layout_image.tcl draws them
+# and names itself in each picture's comment field.
+$(ROOT)/doc/images/$(BANK)_layout.png: $(BANK_BUILD)/final.def $(ROOT)/flow/scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	@echo "$(BANK) image of final.def: running, log in $(BANK_BUILD)/logs/image_layout.log"
+	@$(BANK_ENV) DEF_FILE=$< IMAGE_FILE=$@ $(call run_image,$(ROOT)/flow/scripts/layout_image.tcl,$(BANK_BUILD)/logs/image_layout.log)
+$(ROOT)/doc/images/$(BANK)_placed.png: $(BANK_BUILD)/3_3_place.def $(ROOT)/flow/scripts/layout_image.tcl
+	@mkdir -p $(dir $@)
+	@echo "$(BANK) image of 3_3_place.def: running, log in $(BANK_BUILD)/logs/image_placed.log"
+	@$(BANK_ENV) DEF_FILE=$< IMAGE_FILE=$@ $(call run_image,$(ROOT)/flow/scripts/layout_image.tcl,$(BANK_BUILD)/logs/image_placed.log)
+$(BANK_BUILD)/3_3_place.def: $(BANK_BUILD)/3_3_place.odb
+
+# Abstract and timing views of the routed bank for the top, one corner a session
+$(BANK_STAMPS)/abstract: $(BANK_BUILD)/final.odb FORCE
 	$(call content_stamp,$< $(BANK_SETUP) $(ROOT)/flow/scripts/abstract.tcl,$(LAYOUT_VERSION))
 $(BANK_BUILD)/abstract/$(BANK).lef: $(BANK_STAMPS)/abstract
 	@mkdir -p $(BANK_BUILD)/abstract
-	$(call bank_step,4_abstract_slow,$(ROOT)/flow/scripts/abstract.tcl,$(BANK_BUILD)/3_3_place.odb,CORNER=slow)
-	$(call bank_step,4_abstract_fast,$(ROOT)/flow/scripts/abstract.tcl,$(BANK_BUILD)/3_3_place.odb,CORNER=fast)
+	$(call bank_step,7_abstract_slow,$(ROOT)/flow/scripts/abstract.tcl,$(BANK_BUILD)/final.odb,CORNER=slow)
+	$(call bank_step,7_abstract_fast,$(ROOT)/flow/scripts/abstract.tcl,$(BANK_BUILD)/final.odb,CORNER=fast)
+$(BANK_BUILD)/abstract/$(BANK)_slow.lib $(BANK_BUILD)/abstract/$(BANK)_fast.lib: $(BANK_BUILD)/abstract/$(BANK).lef
+
+# Sign-off of the bank
+# The timing groups alone run between layouts; the whole run takes minutes.
+BANK_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics
+$(BANK)-signoff-timing: $(BANK_BUILD)/final.def
+	cd $(ROOT) && signoff run signoff/$(BANK).toml --only $(BANK_SIGNOFF_TIMING) --out $(BUILD)/signoff-bank-timing
+$(BANK)-signoff: $(BANK_BUILD)/final.def $(BANK_BUILD)/final.gds
+	cd $(ROOT) && signoff run signoff/$(BANK).toml --out $(BUILD)/signoff-bank -j 4
 
 # Checks for continuous integration
 # The flow runs through global placement and the scan stitch; the layout

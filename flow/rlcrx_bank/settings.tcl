@@ -50,3 +50,43 @@ set scan_out_port scan_out
 # Placement
 set place_density 0.62
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
+
+# Clock tree
+# The tree is built of RVT buffers, and its wires are estimated on M5, the
+# layer that carries the trunks, in place of the platform's blend of layers.
+# The sink slew is an aim at the slow corner, where slews run about a third
+# above the typical ones that the 60 ps limit is given at.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_sink_slew 70
+set clock_max_skew 30
+
+# Timing repair after the tree
+# The hold margin is left for flat timing with the top, which reads hold
+# inside a bank a few picoseconds worse than the bank alone. The SRAMs get
+# more, on their clock pins only, because their typical-only views are
+# derated and their 50 ps hold is a guess of the view.
+set hold_uncertainty 8
+set hold_margin 6
+set macro_hold_margin 20
+set setup_margin 10
+
+# Routing
+# Signals and the clock stay on M2 to M5, so that the top's M6 and M7 pass over.
+set route_layer_adjustment 0.25
+set route_setup_floor -25
+set route_hold_floor -5
+set route_time_limit 1800
+
+# Fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# MBIST
+# The controller's fail bits count the macros in this order.
+set mbist_controller u_bank_mbist
+set mbist_order {tag int_lo int_hi bitmap}
+set macro_wrapper(tag) u_tag
+set macro_wrapper(int_hi) u_int_hi
+set macro_wrapper(int_lo) u_int_lo
+set macro_wrapper(bitmap) u_bitmap

@@ -1,4 +1,4 @@
-# Abstract and timing view of a placed block
+# Abstract and timing view of a routed block
 
 # Time the view without the port driver
 # A driving cell on the clock port would be counted into every arc of the
@@ -14,10 +14,11 @@ set copy [open $::env(SDC_FILE) w]
 puts $copy [join $lines \n]
 close $copy
 
+set clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/setup.tcl
 
-# Write one corner's timing view
-estimate_parasitics -placement
+# Write one corner's timing view on extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $view_dir/${design_top}_$corner.lib
 puts "abstract: wrote $view_dir/${design_top}_$corner.lib"
 

@@ -108,23 +108,28 @@ proc place_near_port {inst bterm} {
 }
 
 # Split the flops into bands from south to north, one chain each
+# The chain map lists each chain's flops in shift order, with instance names
+# as the netlist writes them, without the escape backslashes.
 set by_height [lmap item [lsort -integer -index 2 $flops] { list {*}$item }]
-set map [open $::env(REPORT_DIR)/scan_chains.txt w]
+set map [open $::env(BUILD_DIR)/scan_chains.map w]
+puts $map "design $design_top"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set band [lrange $by_height [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set order [snake $band]
   set net [chain_head $scan_in_port\[$chain\] $chain]
+  puts $map "chain $chain $scan_in_port\[$chain\] $scan_out_port\[$chain\]"
   foreach inst $order {
     set input [$inst findITerm SI]
     $input disconnect
     $input connect $net
     set net [[$inst findITerm QN] getNet]
-    puts $map "$chain [$inst getName]"
+    puts $map "flop [string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]"
   }
   chain_tail $scan_out_port\[$chain\] $chain $net
   puts "stitch: chain $chain, [llength $order] flops, [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 close $map
+puts "stitch: wrote $::env(BUILD_DIR)/scan_chains.map"
 
 # Report and save, with the netlist for the equivalence check
 global_connect

@@ -3,14 +3,26 @@
 source $::env(FLOW_DIR)/scripts/libraries.tcl
 source $::env(SETTINGS)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-puts "setup: $design_top at the $corner corner"
 
 # Read one corner of every flavour, and the macros
-foreach file [corner_libraries $corner_code($corner) $cell_flavours] {
-  read_liberty $file
-}
-foreach file $macro_libs {
-  read_liberty $file
+# With CORNERS naming several, each is read as a corner of its own, so that
+# repair sees setup at the slow one and hold at the fast one together.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+puts "setup: $design_top at the corners $corners"
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach name $corners {
+    foreach file [concat [corner_libraries $corner_code($name) $cell_flavours] $macro_libs] {
+      read_liberty -corner $name $file
+    }
+  }
+} else {
+  foreach file [corner_libraries $corner_code($corner) $cell_flavours] {
+    read_liberty $file
+  }
+  foreach file $macro_libs {
+    read_liberty $file
+  }
 }
 
 # Read the netlist of synthesis or the previous stage's database
@@ -30,6 +42,9 @@ if {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne ""} {
   read_sdc $::env(SDC_FILE)
 }
 source $platform_dir/setRC.tcl
+if {[info exists clock_wire_layer]} {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 set_dont_use $place_dont_use
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -89,4 +104,24 @@ proc report_cell_mix {name} {
     puts $report $line
   }
   close $report
+}
+
+# Report the worst setup and hold slack of each corner, and return them
+proc report_corner_slacks {name} {
+  set slacks {}
+  set report [open $::env(REPORT_DIR)/$name.corners.rpt w]
+  foreach corner $::corners {
+    foreach {kind delay} {setup max hold min} {
+      with_output_to_variable text {report_checks -path_delay $delay -scenes $corner -format slack_only}
+      set slack [lindex [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text] 0]
+      if {$slack eq ""} {
+        error "timing: no $kind path at the $corner corner"
+      }
+      dict set slacks $corner $kind $slack
+      puts "timing: $corner $kind $slack"
+      puts $report "$corner $kind $slack"
+    }
+  }
+  close $report
+  return $slacks
 }
