@@ -53,7 +53,7 @@ endef
 .PHONY: $(BANK)-synth $(BANK)-floorplan $(BANK)-scan $(BANK)-pdn $(BANK)-gpl $(BANK)-stitch \
   $(BANK)-place $(BANK)-cts $(BANK)-grt $(BANK)-route $(BANK)-final $(BANK)-gds $(BANK)-maps \
   $(BANK)-images $(BANK)-views $(BANK)-abstract $(BANK)-signoff-timing $(BANK)-signoff \
-  $(BANK)-ci $(BANK)-equiv $(BANK)-check-layout $(BANK)-clean
+  $(BANK)-ci $(BANK)-equiv $(BANK)-check-layout $(BANK)-check-final $(BANK)-clean
 bank: $(BANK)-views
 $(BANK)-synth: $(BANK_BUILD)/1_synth.v
 $(BANK)-floorplan: $(BANK_BUILD)/2_1_floorplan.odb
@@ -204,13 +204,49 @@ $(BANK)-check-layout: $(BANK_BUILD)/3_3_place.odb
 	$(PYTHON) $(ROOT)/flow/checks/check_layout.py --settings $(BANK_SETTINGS) \
 	  --def $(BANK_BUILD)/3_3_place.def --lef-dir $(PLATFORM_DIR)/lef --stitched
 
+# The finished bank against the utilization target and the floorplan
+BANK_FINAL_DEF ?= $(BANK_BUILD)/final.def
+$(BANK)-check-final: $(BANK_FINAL_DEF)
+	$(PYTHON) $(ROOT)/flow/checks/check_layout.py --settings $(BANK_SETTINGS) \
+	  --def $(BANK_FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef --stitched --stage routed
+
 # Equivalence of the stitched netlist with the RTL
 BANK_PARAMETERS = $(shell printf 'source %s\nforeach {n v} $$synth_parameters {puts -nonewline "-G $$n=$$v "}\n' $(BANK_SETTINGS) | tclsh)
 $(BANK)-equiv: $(BANK_BUILD)/3_2_stitch.odb
-	$(call run_equivalence,$(BANK),$(realpath $(BANK_BUILD))/eqcheck,$(BANK_BUILD)/3_2_stitch.v,$(BANK_RTL),$(BANK_PARAMETERS),$(BANK_BUILD)/synth_stages)
+	$(call run_equivalence,$(BANK),$(realpath $(BANK_BUILD))/equiv,$(BANK_BUILD)/3_2_stitch.v,$(BANK_RTL),$(BANK_PARAMETERS),$(BANK_BUILD)/synth_stages)
 
 $(BANK)-clean:
 	rm -rf $(BANK_BUILD)
 
 # Top level, when its flow is present
 -include $(ROOT)/flow/rlcrx/rlcrx.mk
+
+# Protocol models, outside CI
+include $(ROOT)/model/murphi/model.mk
+
+# Own checks: reset check, scan shift, flat timing
+include $(ROOT)/tools/checks.mk
+
+# Continuous integration
+# The README's test command. Sign-off runs each get their own folder, since a
+# run empties its folder first.
+SIGNOFF ?= signoff
+CI_OUT := $(BUILD)/ci
+.PHONY: ci ci-function ci-model-tests ci-bank ci-early
+ci: ci-function ci-model-tests ci-bank ci-early
+	@echo "ci: all stages passed"
+
+ci-function:
+	$(SIGNOFF) run signoff/rlcrx.toml --only lock,design,bench --out $(CI_OUT)/rlcrx-function -j 8
+
+ci-model-tests:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+ci-bank:
+	$(MAKE) $(BANK)-ci
+	$(MAKE) $(BANK)-equiv
+
+ci-early: ci-bank
+	$(SIGNOFF) run signoff/rlcrx_bank.toml --early $(BANK_BUILD)/3_2_stitch.def --out $(CI_OUT)/rlcrx_bank-early
+	$(MAKE) $(BANK)-abstract rlcrx-synth
+	$(SIGNOFF) run signoff/rlcrx.toml --early $(BUILD)/rlcrx/1_synth.v --out $(CI_OUT)/rlcrx-early
