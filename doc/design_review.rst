@@ -31,12 +31,12 @@ The plan was reviewed twice before design work, each time by engineers who had n
      - A partial SDU holds slot {2,0}, and SNs 64, 128 and on arrive whole on the same slot. Each is dropped as a conflict, so one lost segment costs up to 31 retransmitted SDUs.
      - medium
      - A whole SDU checks only the window and the bitmap, completes without claiming the slot, and frees the slot when the slot holds the same SN.
-     - ``test=slots``, ``rlc_messages``
+     - ``test=segments``, ``rlc_messages``
    * - DR-5
      - SN 7 = RX_Next is the highest SN and its middle segment is lost. RX_Next_Highest = RX_Next + 1, and only the bank knows about the hole, so t-Reassembly never starts and the polled STATUS is deferred.
      - medium
      - The banks report a per-slot hole flag for the SN equal to RX_Next, after every merge and on every RX_Next broadcast (see SR-4).
-     - ``test=window``, ``rlc_messages``
+     - ``test=inorder`` (case inorder_hole), ``test=status`` (case status_hole), ``rlc_messages``
    * - DR-6
      - 60 wholly missing SNs make a 123-byte STATUS PDU against a 40-byte grant. The header had gone out first with ACK_SN = 220, so a cut report acknowledged SNs that never arrived.
      - high
@@ -71,7 +71,7 @@ The plan was reviewed twice before design work, each time by engineers who had n
      - Whole SDUs on all four lanes complete four a cycle, but two PDCP ports carry two, so the block settles at two segments a cycle.
      - medium
      - None possible, because the requirements fix two PDCP ports. The specification states that four segments a cycle hold while SDUs average at least two segments.
-     - ``test=wholesdu``
+     - ``test=workload`` (its whole-SDU phase)
    * - DR-13
      - The credit round trip from the crossbar to a bank is about six cycles, so a four-entry input FIFO throttles a bank below one segment every two cycles.
      - medium
@@ -86,7 +86,7 @@ The plan was reviewed twice before design work, each time by engineers who had n
      - A scanner read arrives with the write buffer full and a completion write in M2, so the displaced row has nowhere to go. With whole SDUs at the bank's limit every write edge carries a completion and the buffer never drains.
      - high
      - Scanner reads and block clears wait while the buffer is full. The bank skips one issue pair when the buffer is full, so a write edge comes free. A clear cancels every buffered write to its row.
-     - ``test=wholesdu``, ``test=window``, ``bank_pipeline`` (clears and read merging only, the model never fills the buffer)
+     - ``test=bank0``, ``test=workload``, ``bank_pipeline`` (clears and read merging only, the model never fills the buffer)
    * - SR-3
      - A re-establishment sweeps the tables while a scan result, a delivery or a completion report of the bearer is in flight. The stale result moves the new RX_Next past an SDU that was never delivered.
      - high
@@ -96,24 +96,24 @@ The plan was reviewed twice before design work, each time by engineers who had n
      - A gap read for t-Reassembly on every merge of SN RX_Next costs an issue pair each time, and competes with STATUS for the single gap port.
      - medium
      - The banks keep a hole flag per slot and report it after each merge of the SN equal to their mirrored RX_Next and on each RX_Next broadcast. Gap reads serve STATUS only.
-     - ``test=window``, ``rlc_messages``
+     - ``test=inorder``, ``rlc_messages``
    * - SR-5
      - A late copy of an SN below RX_Next reaches the lane. The lane report raises RX_Next_Highest to an SN outside the window, and t-Reassembly starts on it.
      - medium
      - An SN outside [RX_Next, RX_Next+2048) changes no state, and in particular leaves RX_Next_Highest alone.
-     - ``test=errors``, ``rlc_messages``
+     - ``test=window`` (case window_old), ``rlc_messages``
    * - MC-1
      - RX_Next = 0 and RX_Highest_Status = 1. SN 1 completes during a scan, the pending flag repeats only the RX_Next scan, and RX_Highest_Status stays on a delivered SN.
      - high
      - A pending flag repeats both the RX_Next scan and the RX_Highest_Status scan.
-     - ``test=status``, ``rlc_messages``
+     - ``rlc_messages``; no directed testbench case yet
    * - MC-2
      - A completion row waits in the write buffer and a later completion of the same row is written straight to the macro. The older buffered row then drains over it, and the later SN reads as missing for good.
      - high
      - A completion written to the macro deletes buffered entries of its row, and a buffered row replaces an older entry of the same row.
-     - ``test=window``, ``bank_pipeline``
+     - ``bank_pipeline``; no directed testbench case yet
    * - MC-3
      - A whole SDU completes on the edge a scanner read takes, and a repeat of it issued next reads the macro row before the buffer drains. It is too late for the forward register and is delivered twice.
      - high
      - The read data is merged with the write buffer as it stood at the read edge, and a scanner read also includes the row displaced at its own edge.
-     - ``test=wholesdu``, ``bank_pipeline``
+     - ``bank_pipeline``; no directed testbench case yet
