@@ -7,13 +7,15 @@ module scan_search
 
   input  logic [BANKS-1:0][63:0] row,
   input  logic [8:0]             low,
+  input  logic                   ones,
 
   output logic                   found,
   output logic [8:0]             offset
 );
 
   // Offset 8k+b of the block is bit k of bank b. The search finds the first zero
-  // at or above offset low in two register stages of 64 offsets, then 8 groups.
+  // at or above offset low, or the first one when ones is set, in two register
+  // stages of 64 offsets, then 8 groups.
 
   // lowest set bit of eight, the top bit being implied when the others are clear
   function automatic logic [2:0] first_of_eight(input logic [6:0] bits);
@@ -29,7 +31,7 @@ module scan_search
   endfunction
 
   // candidates
-  logic [63:0][7:0] zero_at;
+  logic [63:0][7:0] match_at;
   logic [63:0]      above_low;
   logic [63:0]      at_low;
 
@@ -38,7 +40,7 @@ module scan_search
       above_low[k] = 6'(k) > low[8:3];
       at_low[k] = 6'(k) == low[8:3];
       for (int b = 0; b < BANKS; b++) begin
-        zero_at[k][b] = ~row[b][k] & (above_low[k] | (at_low[k] & (3'(b) >= low[2:0])));
+        match_at[k][b] = (row[b][k] ~^ ones) & (above_low[k] | (at_low[k] & (3'(b) >= low[2:0])));
       end
     end
   end
@@ -51,8 +53,8 @@ module scan_search
 
   always_comb begin
     for (int k = 0; k < 64; k++) begin
-      row_any[k] = |zero_at[k];
-      row_bank[k] = first_of_eight(zero_at[k][6:0]);
+      row_any[k] = |match_at[k];
+      row_bank[k] = first_of_eight(match_at[k][6:0]);
     end
     for (int g = 0; g < 8; g++) begin
       logic [2:0] step;

@@ -60,6 +60,7 @@ module status_build
     BUILD_IDLE,
     BUILD_QUERY,
     BUILD_REPLY,
+    BUILD_SPAN,
     BUILD_GAP_REQ,
     BUILD_GAP_WAIT,
     BUILD_ANSWER,
@@ -86,6 +87,9 @@ module status_build
   logic [11:0]         run_sn;
   logic [7:0]          run_count;
   logic                stage_run;
+
+  logic                span_valid;
+  logic [11:0]         span_end;
 
   logic                staged;
   logic [BEAT_BITS-1:0] beat;
@@ -204,10 +208,14 @@ module status_build
 
   logic accept;
   logic walk_done;
+  logic found_done;
+  logic in_span;
   logic [11:0] next_block;
 
   assign accept = ul_valid & ul_ready;
   assign walk_done = above(stat_query_sn, rx_next) >= above(end_sn, rx_next);
+  assign found_done = above(gap_req_sn, rx_next) >= above(end_sn, rx_next);
+  assign in_span = span_valid & (stat_query_sn != span_end);
   assign next_block = {stat_query_sn[11:9] + 3'd1, 9'd0};
 
   always_ff @(posedge clk) begin
@@ -218,6 +226,7 @@ module status_build
       hole_pending <= 1'b0;
       run_valid <= 1'b0;
       stage_run <= 1'b0;
+      span_valid <= 1'b0;
       staged <= 1'b0;
       ul_valid <= 1'b0;
       ul_last <= 1'b0;
@@ -249,6 +258,7 @@ module status_build
             // sample the window and the budget
             check <= 1'b0;
             run_valid <= 1'b0;
+            span_valid <= 1'b0;
             beats <= '0;
             remain <= (ul_budget > 16'(COST_HEADER)) ? ul_budget - 16'(COST_HEADER) : 16'd0;
             state <= BUILD_QUERY;
@@ -256,11 +266,16 @@ module status_build
         end
 
         BUILD_QUERY: begin
+          // ask the window scanner only past the known run of missing SNs
           if (walk_done) begin
             ack_sn <= end_sn;
             after_close <= BUILD_FLUSH;
             state <= run_valid ? BUILD_CLOSE : BUILD_FLUSH;
+          end else if (in_span) begin
+            gap_target <= '0;
+            state <= BUILD_GAP_REQ;
           end else begin
+            span_valid <= 1'b0;
             stat_query_valid <= 1'b1;
             state <= BUILD_REPLY;
           end
@@ -268,9 +283,17 @@ module status_build
 
         BUILD_REPLY: begin
           if (stat_reply_valid) begin
-            if (!stat_reply_found) begin
-              state <= BUILD_QUERY;
-            end else if (above(stat_reply_sn, rx_next) >= above(end_sn, rx_next)) begin
+            state <= stat_reply_found ? BUILD_SPAN : BUILD_QUERY;
+          end
+        end
+
+        BUILD_SPAN: begin
+          // Take the end of the missing run, the first received SN above it or the
+          // next block. It is always sent after a missing SN.
+          if (stat_reply_valid) begin
+            span_valid <= 1'b1;
+            span_end <= stat_reply_found ? stat_reply_sn : {gap_req_sn[11:9] + 3'd1, 9'd0};
+            if (found_done) begin
               ack_sn <= end_sn;
               after_close <= BUILD_FLUSH;
               state <= run_valid ? BUILD_CLOSE : BUILD_FLUSH;
@@ -380,8 +403,10 @@ module status_build
             beat[NB_E1] <= 1'b1;
             ul_valid <= 1'b1;
           end else if (!staged) begin
+            // the uplink can hold the walk here, so read the bitmap afresh after it
             beat <= entry;
             staged <= 1'b1;
+            span_valid <= 1'b0;
             beats <= beats + 10'd1;
             if (stage_run) begin
               run_valid <= 1'b0;
@@ -454,6 +479,10 @@ module status_build
       end else begin
         stat_query_sn <= next_block;
       end
+    end
+
+    if (state == BUILD_QUERY && !walk_done && in_span) begin
+      gap_req_sn <= stat_query_sn;
     end
 
     if (state == BUILD_NEXT) begin

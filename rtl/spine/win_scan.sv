@@ -201,6 +201,7 @@ module win_scan
   logic [BEARERS-1:0]     highest_ahead;
   logic [BEARERS-1:0]     hole_state;
   logic [BEARERS-1:0]     dirty;
+  logic [BEARERS-1:0]     urgent;
   logic [BEARERS-1:0]     trigger_request;
 
   scan_state_t            scan_state;
@@ -209,6 +210,7 @@ module win_scan
   logic                   job_pending;
   logic                   job_reest;
   logic                   job_op_sent;
+  logic                   job_run;
   logic [11:0]            job_base;
   logic [11:0]            job_result;
   logic [2:0]             job_block;
@@ -441,6 +443,12 @@ module win_scan
     return ~(guard_active & ~guard_seen & (rxn_bearer == bearer));
   endfunction
 
+  logic [BEARERS-1:0]     known_mask;
+  logic                   expiry_known;
+
+  assign known_mask = ~((guard_active & ~guard_seen) ? bit_of(rxn_bearer) : '0);
+  assign expiry_known = known(job_bearer);
+
   // Register files
 
   logic                   rf_ren;
@@ -506,6 +514,7 @@ module win_scan
   logic [4:0]             restart_bearer;
   logic                   expiry_valid;
   logic [4:0]             expiry_bearer;
+  logic                   expiry_settled;
   logic                   stat_pending;
   logic [4:0]             stat_bearer;
   logic [11:0]            stat_sn;
@@ -517,6 +526,10 @@ module win_scan
   logic [4:0]             issue_bearer;
   logic                   engine_want;
   op_kind_t               engine_kind;
+  logic                   urgent_issue;
+  logic                   urgent_valid;
+  logic [4:0]             urgent_bearer;
+  logic                   sweep_turn;
 
   // choose the next operation
   always_comb begin
@@ -524,11 +537,11 @@ module win_scan
     engine_kind = OP_START;
     case (scan_state)
       SCAN_START: begin
-        engine_want = ~job_op_sent;
+        engine_want = ~job_op_sent & (expiry_known | (job_kind != JOB_EXPIRY));
         engine_kind = OP_START;
       end
       SCAN_END: begin
-        engine_want = ~job_op_sent;
+        engine_want = ~job_op_sent & (expiry_known | (job_kind != JOB_EXPIRY));
         engine_kind = OP_END;
       end
       SCAN_REEST: begin
@@ -542,6 +555,7 @@ module win_scan
     op_issue = ~init_active & ~op_b & ~op_c;
     issue_kind = OP_SWEEP;
     issue_bearer = sweep_index;
+    urgent_issue = 1'b0;
     if (engine_want) begin
       issue_kind = engine_kind;
       issue_bearer = job_bearer;
@@ -557,7 +571,24 @@ module win_scan
     end else if (poll_valid && !(op_d && op_kind == OP_POLL)) begin
       issue_kind = OP_POLL;
       issue_bearer = poll_bearer;
+    end else if (urgent_valid && !sweep_turn) begin
+      issue_bearer = urgent_bearer;
+      urgent_issue = 1'b1;
     end
+  end
+
+  // Pick the bearer of the next urgent visit a cycle ahead. Operations are three
+  // cycles apart, so the pick is fresh again when the next one issues.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      urgent_valid <= 1'b0;
+    end else begin
+      urgent_valid <= |(urgent & known_mask);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    urgent_bearer <= first_of(urgent & known_mask);
   end
 
   always_ff @(posedge clk) begin
@@ -568,6 +599,7 @@ module win_scan
       op_kind <= OP_SWEEP;
       op_bearer <= '0;
       sweep_index <= '0;
+      sweep_turn <= 1'b0;
     end else begin
       op_b <= op_issue;
       op_c <= op_b;
@@ -575,7 +607,12 @@ module win_scan
       if (op_issue) begin
         op_kind <= issue_kind;
         op_bearer <= issue_bearer;
-        if (issue_kind == OP_SWEEP) begin
+      end
+
+      // alternate urgent visits with the round-robin sweep
+      if (op_issue && issue_kind == OP_SWEEP) begin
+        sweep_turn <= urgent_issue;
+        if (!urgent_issue) begin
           sweep_index <= sweep_index + 5'd1;
         end
       end
@@ -635,6 +672,7 @@ module win_scan
   logic                   ahead_value;
   logic                   can_go;
   logic                   expiry_busy;
+  logic                   expiry_cancel;
 
   assign can_go = ~stat_busy & ~stat_go_valid;
   assign expiry_busy = (expiry_valid & (expiry_bearer == op_bearer))
@@ -672,6 +710,7 @@ module win_scan
     release_high = 1'b0;
     trigger_now = 1'b0;
     expiry_take = 1'b0;
+    expiry_cancel = 1'b0;
     restart_ask = 1'b0;
     ahead_write = 1'b0;
     ahead_value = 1'b0;
@@ -686,6 +725,12 @@ module win_scan
     poll_offset = above(poll_sn, look_rx_next);
     query_offset = above(stat_sn, look_rx_next);
     result_offset = above(job_result, look_rx_next);
+
+    // t-Reassembly stop and start rules; the hole flag counts only once reported
+    stop = (trigger_offset == 12'd0)
+         | ((trigger_offset == 12'd1) & ~look_hole & look_known)
+         | below(trigger_offset);
+    start = (look_span > 12'd1) | ((look_span == 12'd1) & look_hole);
 
     // scan start point
     case (job_kind)
@@ -703,14 +748,11 @@ module win_scan
         end
         trigger_now = state_next.status_wanted & ~state_next.prohibit_running;
 
-        // t-Reassembly stop, expiry and start
-        stop = (trigger_offset == 12'd0)
-             | ((trigger_offset == 12'd1) & ~look_hole)
-             | below(trigger_offset);
-        start = (look_span > 12'd1) | ((look_span == 12'd1) & look_hole);
-        running = state_now.reassembly_running & ~(look_dirty & stop);
+        // Stop t-Reassembly at every visit, so an expiry never fires past a stop
+        // condition. An expiry waits while the hole report of a new RX_Next is due.
+        running = state_now.reassembly_running & ~stop;
         if (running && elapsed(now, timer_now.reassembly_expiry)) begin
-          if (!expiry_valid) begin
+          if (!expiry_valid && look_known) begin
             expiry_take = 1'b1;
             running = 1'b0;
           end
@@ -720,6 +762,19 @@ module win_scan
           timer_next.status_trigger = rx_next_highest_now;
         end
         state_next.reassembly_running = running;
+      end
+
+      OP_START: begin
+        // Drop an expiry whose stop condition came true once RX_Next settled, and
+        // run the start rule in its place.
+        if (job_kind == JOB_EXPIRY && stop) begin
+          expiry_cancel = 1'b1;
+          if (start) begin
+            state_next.reassembly_running = 1'b1;
+            timer_next.reassembly_expiry = now + 17'(cfg_t_reassembly);
+            timer_next.status_trigger = rx_next_highest_now;
+          end
+        end
       end
 
       OP_POLL: begin
@@ -843,8 +898,9 @@ module win_scan
     go_highest = (op_kind == OP_END) ? highest_new : highest_now;
   end
 
-  // write the words back, zeros during initialization
-  assign rf_wen = init_active | (op_d & (op_kind != OP_START));
+  // Write the words back, zeros during initialization. A scan start writes its word
+  // back unchanged unless it drops an expiry.
+  assign rf_wen = init_active | op_d;
   assign rf_waddr = init_active ? init_index : op_bearer;
   assign rf0_wdata = init_active ? '0 : 46'(state_next);
   assign rf1_wdata = init_active ? '0 : timer_next;
@@ -880,6 +936,16 @@ module win_scan
 
   // Requests held for the operations
 
+  // A t-Reassembly expiry is judged against a settled RX_Next, so a waiting RX_Next
+  // scan of the bearer runs first, once.
+  logic idle_free;
+  logic expiry_settle;
+  logic expiry_ready;
+
+  assign idle_free = (scan_state == SCAN_IDLE) & ~reest_pending & ~stat_pending;
+  assign expiry_settle = expiry_valid & ~restart_valid & ~expiry_settled & next_request[expiry_bearer];
+  assign expiry_ready = expiry_valid & ~restart_valid & ~expiry_settle;
+
   assign poll_done = op_d & (op_kind == OP_POLL);
 
   always_ff @(posedge clk) begin
@@ -888,6 +954,7 @@ module win_scan
       restart_valid <= 1'b0;
       restart_answered <= 1'b0;
       expiry_valid <= 1'b0;
+      expiry_settled <= 1'b0;
       stat_pending <= 1'b0;
       reest_pending <= 1'b0;
     end else begin
@@ -908,12 +975,15 @@ module win_scan
         restart_answered <= 1'b1;
       end
 
-      // expiry handed to the scanner
+      // expiry handed to the scanner, after one RX_Next scan of the bearer if one waits
       if (op_d && op_kind == OP_SWEEP && expiry_take) begin
         expiry_valid <= 1'b1;
+        expiry_settled <= 1'b0;
       end else if (op_d && op_kind == OP_REEST && expiry_bearer == op_bearer) begin
         expiry_valid <= 1'b0;
-      end else if (scan_state == SCAN_IDLE && !reest_pending && !stat_pending && expiry_valid && !restart_valid) begin
+      end else if (idle_free && expiry_settle) begin
+        expiry_settled <= 1'b1;
+      end else if (idle_free && expiry_ready) begin
         expiry_valid <= 1'b0;
       end
 
@@ -1004,6 +1074,7 @@ module win_scan
     .clk    (clk),
     .row    (row_data),
     .low    (job_low),
+    .ones   (job_run),
     .found  (search_found),
     .offset (search_offset)
   );
@@ -1021,11 +1092,12 @@ module win_scan
   logic        result_found;
   logic [8:0]  result_offset;
 
+  // A run search that starts past the block end finds nothing.
   always_comb begin
     result_distance = job_block - job_base[11:9];
-    result_found = search_found;
+    result_found = search_found & ~(job_run & (&job_result[8:0]));
     result_offset = search_offset;
-    if (result_distance == 3'd4 && (!search_found || search_offset > job_base[8:0])) begin
+    if (!job_run && result_distance == 3'd4 && (!search_found || search_offset > job_base[8:0])) begin
       result_found = 1'b1;
       result_offset = job_base[8:0];
     end else if (result_distance > 3'd4) begin
@@ -1047,6 +1119,7 @@ module win_scan
       job_pending <= 1'b0;
       job_reest <= 1'b0;
       job_op_sent <= 1'b0;
+      job_run <= 1'b0;
       round_robin <= '0;
     end else begin
       if (op_issue && engine_want) begin
@@ -1063,6 +1136,7 @@ module win_scan
         SCAN_IDLE: begin
           job_pending <= 1'b0;
           job_reest <= 1'b0;
+          job_run <= 1'b0;
           if (reest_pending) begin
             job_bearer <= reest_target;
             job_reest <= 1'b1;
@@ -1072,7 +1146,7 @@ module win_scan
             job_bearer <= stat_bearer;
             scan_state <= SCAN_START;
           end else if (expiry_valid && !restart_valid) begin
-            job_kind <= JOB_EXPIRY;
+            job_kind <= expiry_settle ? JOB_NEXT : JOB_EXPIRY;
             job_bearer <= expiry_bearer;
             scan_state <= SCAN_START;
           end else if (|waiting) begin
@@ -1085,7 +1159,7 @@ module win_scan
 
         SCAN_START: begin
           if (op_done) begin
-            scan_state <= SCAN_READ;
+            scan_state <= expiry_cancel ? SCAN_FINISH : SCAN_READ;
           end
         end
 
@@ -1104,7 +1178,12 @@ module win_scan
         end
 
         SCAN_RESULT: begin
-          if (job_kind == JOB_STATUS) begin
+          // After a missing SN for the builder, search the same rows again for the
+          // first received SN above it, which ends the run of missing SNs.
+          if (job_kind == JOB_STATUS && result_found && !job_run) begin
+            job_run <= 1'b1;
+            scan_state <= SCAN_WAIT;
+          end else if (job_kind == JOB_STATUS) begin
             scan_state <= SCAN_FINISH;
           end else if (!result_found) begin
             scan_state <= SCAN_READ;
@@ -1178,9 +1257,11 @@ module win_scan
       job_result <= {job_block, result_offset};
       clear_block <= job_base[11:9];
       clear_left <= job_block - job_base[11:9];
-      if (!result_found) begin
+      if (!job_run && !result_found) begin
         job_block <= job_block + 3'd1;
         job_low <= low_in(job_block + 3'd1, 9'd0, job_base);
+      end else if (!job_run && job_kind == JOB_STATUS) begin
+        job_low <= result_offset + 9'd1;
       end
     end
 
@@ -1320,6 +1401,7 @@ module win_scan
   logic [BEARERS-1:0] broadcast_bit;
   logic [BEARERS-1:0] pick_next;
   logic [BEARERS-1:0] pick_high;
+  logic [BEARERS-1:0] settle_bit;
   logic [BEARERS-1:0] requeue_next;
   logic [BEARERS-1:0] requeue_high;
   logic [BEARERS-1:0] sweep_clean;
@@ -1330,7 +1412,8 @@ module win_scan
     broadcast_bit = broadcast ? bit_of(job_bearer) : '0;
     pick_next = '0;
     pick_high = '0;
-    if (scan_state == SCAN_IDLE && !reest_pending && !stat_pending && !(expiry_valid && !restart_valid) && |waiting) begin
+    settle_bit = (idle_free && expiry_settle) ? bit_of(expiry_bearer) : '0;
+    if (idle_free && !(expiry_valid && !restart_valid) && |waiting) begin
       if (next_request[waiting_first]) begin
         pick_next = bit_of(waiting_first);
       end else begin
@@ -1358,9 +1441,10 @@ module win_scan
       highest_ahead <= '0;
       hole_state <= '0;
       dirty <= '0;
+      urgent <= '0;
       trigger_request <= '0;
     end else begin
-      next_request <= ((next_request & ~pick_next) | next_hit | requeue_next) & ~reest_bit;
+      next_request <= ((next_request & ~pick_next & ~settle_bit) | next_hit | requeue_next) & ~reest_bit;
       high_request <= ((high_request & ~pick_high) | high_hit | requeue_high) & ~reest_bit;
 
       if (op_d && ahead_write) begin
@@ -1370,6 +1454,9 @@ module win_scan
       hole_state <= ((hole_state & ~hole_write) | (hole_value & hole_write)) & ~broadcast_bit & ~reest_bit;
 
       dirty <= ((dirty & ~sweep_clean) | kept_bearers | hole_write | broadcast_bit) & ~reest_bit;
+
+      // visit soon after RX_Next moves or a hole report arrives
+      urgent <= ((urgent & ~sweep_clean) | hole_write | broadcast_bit) & ~reest_bit;
 
       trigger_request <= ((trigger_request & ~trigger_take) | poll_overflow
                          | (stat_trigger_valid ? bit_of(stat_trigger_bearer) : '0)) & ~reest_bit;
