@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placed bank against its floorplan and scan targets"""
+"""Placed or routed bank against its floorplan and scan targets"""
 
 import argparse
 import glob
@@ -15,11 +15,14 @@ CHAIN_LIMIT = 1500
 TOP_LAYER = 5
 COLUMN_ORDER = ["tag", "int_hi", "int_lo", "bitmap"]
 
-# Utilization may stray 2 points from the target. The floorplan aims at the
-# target exactly with the scan netlist's area, and the repair of a placement
-# adds 2 to 5% of cell area, about half a point at the bank's share of
-# standard cells. A larger gap means that the core no longer fits the netlist.
-UTILIZATION_TOLERANCE = 0.02
+# The routed bank must meet the target within half a point. The floorplan
+# sizes the core for the routed cell area, so a placed bank lies below the
+# target by what the clock tree and the repairs after placement still add.
+# That was 2.4 points from placement and 2.9 from the scan stitch, both
+# before and after the core was sized this way, so up to 4 points are
+# allowed there.
+UTILIZATION_TOLERANCE = 0.005
+PLACED_HEADROOM = 0.04
 
 # DEF orientations in which the macros' west-side pins face east
 SPINE_FACING = {"FN", "S"}
@@ -184,11 +187,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--stitched", action="store_true", help="the scan chains must be stitched")
+    parser.add_argument("--stage", choices=("placed", "routed"), default="placed",
+                        help="placed: before the clock tree; routed: the finished bank")
     options = parser.parse_args()
 
     setting = read_settings(options.settings)
     sizes = read_lef_sizes(options.lef_dir)
-    print("check_layout: reading %s" % options.def_file)
+    print("check_layout: reading %s as the %s bank" % (options.def_file, options.stage))
     design = read_def(options.def_file)
     check = Checker()
 
@@ -209,6 +214,7 @@ def main():
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macros = {}
     cell_area = 0.0
+    tap_area = 0.0
     for name, component in design["components"].items():
         master = component["master"]
         if master not in sizes:
@@ -218,14 +224,19 @@ def main():
         if component["status"] == "UNPLACED":
             check.judge(False, "component %s is unplaced" % name)
             continue
+        if master.startswith("TAPCELL"):
+            tap_area += sizes[master][0] * sizes[master][1]
         if master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         width, height = sizes[master]
         cell_area += width * height
     utilization = cell_area / core_area
-    check.judge(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                "utilization %.3f of a %.2f x %.2f um core, target %.2f +- %.2f"
-                % (utilization, core[2] - core[0], core[3] - core[1], UTILIZATION, UTILIZATION_TOLERANCE))
+    high = UTILIZATION + UTILIZATION_TOLERANCE
+    low = UTILIZATION - (UTILIZATION_TOLERANCE if options.stage == "routed" else PLACED_HEADROOM)
+    check.judge(low <= utilization <= high,
+                "utilization %.4f of a %.3f x %.2f um core, %.4f with taps, %s bank within %.3f to %.3f"
+                % (utilization, core[2] - core[0], core[3] - core[1], (cell_area + tap_area) / core_area,
+                   options.stage, low, high))
 
     # Macro column: roles, order, orientation, west edge, keep-outs
     halo = float(setting("macro_halo"))

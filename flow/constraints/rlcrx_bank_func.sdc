@@ -31,20 +31,36 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-# Every bank port is registered inside the bank, and the spine side of a port
-# path is one register, one level of selection and up to 1,000 um of repeated
-# wire. At the slow corner, with LVT BUFx12f repeaters every 100 to 150 um on
-# M5 to M7, that wire takes about 430 ps. A spine register's clock-to-output
-# (about 60 ps) and a mux (about 35 ps) bring the launch side to 525 ps, and
-# 550 ps with the 5% late derate. On the capture side the wire, the mux and
-# a setup time of 25 ps give 490 ps, and 515 ps derated. Each way 650 ps is
-# given to the spine, which leaves about 100 ps for the skew between a spine
-# register and the bank's mean clock arrival. The bank keeps
-# 1176 - 35 - 650 = 491 ps from its clock to a pin or from a pin to its
-# register, enough for a register up to about 300 um from its pin.
+# A port path has 1176 - 35 = 1141 ps. Its spine side is one register, one
+# level of selection and up to 1,000 um of repeated wire, which the top's
+# placement puts at 750 to 850 ps at the slow corner. The delays below count
+# from the bank's mean clock arrival, so each also holds 100 ps for the skew
+# between a spine register and that mean. Every input is registered right
+# inside the bank and every output leaves from a flop, with no macro on any
+# port path, so the 60 ps macro margin does not apply.
+#
+# The routed bank of commit 6239efa, timed at the slow corner with the
+# derates above and 650 ps budgets, needed at most the following on its own
+# side (1141 - 650 - slack):
+#   registered inputs  248 ps (scan_in, 214 ps on seg_desc)
+#   outputs            316 ps (sweep_busy, 271 ps on gap_rsp_data)
+#   dlv_pop            379 ps
+# Registered inputs and outputs get 900 ps, so the spine's own path has
+# 800 ps and the bank keeps 241 ps. That is 50 ps short of the longest
+# spine estimate, which the top must recover. The excess on scan_in,
+# sweep_busy and gap_rsp_data was drive and fanout, which repair removes.
+#
+# dlv_pop selects the delivery FIFO's head load without a register, and its
+# 379 ps of logic leave 762 ps. It gets 750 ps, so the spine's path from its
+# arbiter has 650 ps.
+#
+# Routed at these budgets, the bank's side came to 210 ps on the inputs,
+# 199 ps on the outputs and 365 ps on dlv_pop, 26 ps or more inside them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 650 $bank_inputs
+set registered_inputs [delete_from_list $bank_inputs [get_ports dlv_pop]]
+set_input_delay {*}$outside -max 900 $registered_inputs
+set_input_delay {*}$outside -max 750 [get_ports dlv_pop]
 set_input_delay {*}$outside -min 0 $bank_inputs
-set_output_delay {*}$outside -max 650 [all_outputs]
+set_output_delay {*}$outside -max 900 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

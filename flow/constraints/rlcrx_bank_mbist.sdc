@@ -31,20 +31,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-# Every bank port is registered inside the bank, and the spine side of a port
-# path is one register, one level of selection and up to 1,000 um of repeated
-# wire. At the slow corner, with LVT BUFx12f repeaters every 100 to 150 um on
-# M5 to M7, that wire takes about 430 ps. A spine register's clock-to-output
-# (about 60 ps) and a mux (about 35 ps) bring the launch side to 525 ps, and
-# 550 ps with the 5% late derate. On the capture side the wire, the mux and
-# a setup time of 25 ps give 490 ps, and 515 ps derated. Each way 650 ps is
-# given to the spine, which leaves about 100 ps for the skew between a spine
-# register and the bank's mean clock arrival. The bank keeps
-# 1176 - 35 - 650 = 491 ps from its clock to a pin or from a pin to its
-# register, enough for a register up to about 300 um from its pin.
+# The spine's side of each port path is the same as in functional mode, so
+# the functional budgets are kept.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 650 $bank_inputs
+set registered_inputs [delete_from_list $bank_inputs [get_ports dlv_pop]]
+set_input_delay {*}$outside -max 900 $registered_inputs
+set_input_delay {*}$outside -max 750 [get_ports dlv_pop]
 set_input_delay {*}$outside -min 0 $bank_inputs
-set_output_delay {*}$outside -max 650 [all_outputs]
+set_output_delay {*}$outside -max 900 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -35,7 +35,9 @@ set_load 5 [all_outputs]
 # the same as in functional mode, so the functional budgets are kept.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 650 $bank_inputs
+set registered_inputs [delete_from_list $bank_inputs [get_ports dlv_pop]]
+set_input_delay {*}$outside -max 900 $registered_inputs
+set_input_delay {*}$outside -max 750 [get_ports dlv_pop]
 set_input_delay {*}$outside -min 0 $bank_inputs
-set_output_delay {*}$outside -max 650 [all_outputs]
+set_output_delay {*}$outside -max 900 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -14,19 +14,22 @@ foreach role $macro_roles {
 }
 set column_height [expr {$column_height + ([llength $macro_roles] - 1) * $macro_gap}]
 
-# Size the core from the cells with their scan twins and the macros
+# Size the core for the routed cells and the macros
+# The height is the macro column's, so the core grows in width only.
 foreach lib [[ord::get_db] getLibs] {
   if {[set found [$lib findSite $site_name]] ne "NULL"} { set site $found }
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 set cell_area [cell_area_with_scan $scan_twins]
+set routed_area [expr {$cell_area * $cell_growth}]
 set core_height [snap_up [expr {$column_height + 2 * $macro_halo}] $row_height]
-set core_width [snap_up [expr {($cell_area + $macro_area) / $core_utilization / $core_height}] $site_width]
+set core_width [snap_up [expr {($routed_area + $macro_area) / $core_utilization / $core_height}] $site_width]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.0f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {100 * $core_utilization}]]
+puts [format "floorplan: cells %.0f um2, %.0f um2 when routed, macros %.0f um2" $cell_area $routed_area $macro_area]
+puts [format "floorplan: core %.3f x %.2f um, %.0f%% when routed, %.1f%% now" $core_width $core_height \
+  [expr {100 * $core_utilization}] [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -12,8 +12,13 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN* D
 set synth_parameters {INTERVALS 8}
 
 # Floorplan
-# Utilization counts cells and macros over the core, with the scan flops.
+# Utilization counts cells and macros over the core, with the scan flops,
+# and is the routed bank's. The core is sized from the synthesized area with
+# scan twins, grown by what placement repair, the clock tree and setup and
+# hold repair add. In the routed run of commit 6239efa that growth was 16.0%
+# (2,496 um2 from synthesis, 2,896 um2 routed, 14,293 cells to 18,505).
 set core_utilization 0.54
+set cell_growth 1.160
 set core_margin 1.08
 set macro_halo 2.16
 set macro_gap 1.08
