@@ -106,14 +106,14 @@ The plan was reviewed twice before design work, each time by engineers who had n
      - RX_Next = 0 and RX_Highest_Status = 1. SN 1 completes during a scan, the pending flag repeats only the RX_Next scan, and RX_Highest_Status stays on a delivered SN.
      - high
      - A pending flag repeats both the RX_Next scan and the RX_Highest_Status scan.
-     - ``rlc_messages``; no directed testbench case yet
+     - ``test=status`` (case status_rescan), ``rlc_messages``
    * - MC-2
      - A completion row waits in the write buffer and a later completion of the same row is written straight to the macro. The older buffered row then drains over it, and the later SN reads as missing for good.
      - high
      - A completion written to the macro deletes buffered entries of its row, and a buffered row replaces an older entry of the same row.
-     - ``bank_pipeline``; no directed testbench case yet
+     - ``test=bank0`` (case bank0_buffer), ``bank_pipeline``. No testbench case parks one row twice yet, so the replacement of a buffered row is not reached in simulation.
    * - MC-3
      - A whole SDU completes on the edge a scanner read takes, and a repeat of it issued next reads the macro row before the buffer drains. It is too late for the forward register and is delivered twice.
      - high
      - The read data is merged with the write buffer as it stood at the read edge, and a scanner read also includes the row displaced at its own edge.
-     - ``bank_pipeline``; no directed testbench case yet
+     - ``test=bank0`` (case bank0_buffer), ``bank_pipeline``

@@ -1578,15 +1578,16 @@ module rlcrx_tb;
     case (test_name)
       "inorder": names = '{"inorder_hole"};
       "window": names = '{"window_wrap", "window_highest", "window_old", "window_scan"};
-      "status": names = '{"status_budget", "status_reassembly", "status_hole", "status_poll", "status_ranges"};
+      "status": names = '{"status_budget", "status_reassembly", "status_hole", "status_poll", "status_ranges",
+                          "status_rescan"};
       "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks"};
       "reest": names = '{"reest_fifo", "reest_partial"};
-      "bank0": names = '{"bank0_flood"};
+      "bank0": names = '{"bank0_flood", "bank0_buffer"};
       "backpressure": names = '{"backpressure_mix"};
       default: names = {};
     endcase
     if (names.size() > 0) begin
-      watchdog_cycles = 40000;
+      watchdog_cycles = 80000;
       if (test_name == "inorder") test_inorder();
       else power_up();
       if (test_name == "backpressure") begin
