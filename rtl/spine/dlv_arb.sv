@@ -26,69 +26,101 @@ module dlv_arb
 
   assign eligible = dlv_valid & ~dlv_pop;
 
-  // find the first two eligible banks from the round-robin pointer
-  logic [2:0] pointer;
-  logic       first_found;
-  logic [2:0] first_bank;
-  logic       second_found;
-  logic [2:0] second_bank;
+  // Keep the round-robin pointer as a mask of the banks at or above it, so that
+  // the order of every pair of banks is known from registers alone. A mask of
+  // all zeros serves as one of all ones.
+  logic [BANKS-1:0] upper;
+  logic [BANKS-1:0] first;
+  logic [BANKS-1:0] second;
+  logic             first_found;
+  logic             second_found;
 
-  always_comb begin
-    first_found = 1'b0;
-    first_bank = '0;
-    second_found = 1'b0;
-    second_bank = '0;
+  // Tell whether more than one bit is set, as a flat AND-OR rather than a
+  // subtraction.
+  function automatic logic more_than_one(logic [BANKS-1:0] bits);
+    logic below;
+    more_than_one = 1'b0;
+    below = 1'b0;
     for (int k = 0; k < BANKS; k++) begin
-      logic [2:0] bank;
-      bank = pointer + k[2:0];
-      if (eligible[bank]) begin
-        if (!first_found) begin
-          first_found = 1'b1;
-          first_bank = bank;
-        end else if (!second_found) begin
-          second_found = 1'b1;
-          second_bank = bank;
+      more_than_one = more_than_one | (bits[k] & below);
+      below = below | bits[k];
+    end
+  endfunction
+
+  // find the first two eligible banks in rotated order, every bank at once
+  always_comb begin
+    for (int i = 0; i < BANKS; i++) begin
+      logic [BANKS-1:0] ahead;
+      logic             none_ahead;
+      logic             one_ahead;
+      for (int j = 0; j < BANKS; j++) begin
+        if (j < i) begin
+          ahead[j] = eligible[j] & (upper[j] | ~upper[i]);
+        end else if (j > i) begin
+          ahead[j] = eligible[j] & upper[j] & ~upper[i];
+        end else begin
+          ahead[j] = 1'b0;
         end
       end
+      none_ahead = ~|ahead;
+      one_ahead = (|ahead) & ~more_than_one(ahead);
+      first[i] = eligible[i] & none_ahead;
+      second[i] = eligible[i] & one_ahead;
+    end
+  end
+
+  assign first_found = |eligible;
+  assign second_found = more_than_one(eligible);
+
+  // select both candidates' descriptors ahead of the port choice
+  logic [DLV_BITS-1:0] first_desc;
+  logic [DLV_BITS-1:0] second_desc;
+
+  always_comb begin
+    first_desc = '0;
+    second_desc = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      first_desc = first_desc | ({DLV_BITS{first[b]}} & dlv_desc[b]);
+      second_desc = second_desc | ({DLV_BITS{second[b]}} & dlv_desc[b]);
     end
   end
 
   // assign banks to free ports
+  // Port 0 takes the first bank. Port 1 takes the second when port 0 is free,
+  // and the first otherwise, so the late ready only steers the last selection.
   logic [PDCP_PORTS-1:0] port_free;
   logic [PDCP_PORTS-1:0] load;
-  logic [2:0]            port1_bank;
-  logic [2:0]            last_bank;
+  logic                  both_free;
   logic [BANKS-1:0]      grant;
+  logic [BANKS-1:0]      last;
+  logic [BANKS-1:0]      upper_next;
 
   assign port_free = ~pdcp_valid | pdcp_ready;
-
-  assign port1_bank = port_free[0] ? second_bank : first_bank;
+  assign both_free = &port_free;
 
   assign load[0] = port_free[0] & first_found;
   assign load[1] = port_free[1] & (port_free[0] ? second_found : first_found);
 
-  assign last_bank = load[1] ? port1_bank : first_bank;
+  assign grant = ({BANKS{|port_free}} & first) | ({BANKS{both_free}} & second);
+  assign last = (both_free & second_found) ? second : first;
 
   always_comb begin
-    grant = '0;
-    if (load[0]) begin
-      grant[first_bank] = 1'b1;
-    end
-    if (load[1]) begin
-      grant[port1_bank] = 1'b1;
+    upper_next[0] = 1'b0;
+    for (int j = 1; j < BANKS; j++) begin
+      upper_next[j] = upper_next[j - 1] | last[j - 1];
     end
   end
 
   // pointer, pops and port valids
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
+      upper <= '1;
       dlv_pop <= '0;
       pdcp_valid <= '0;
       cmp_valid <= '0;
     end else begin
       if (|load) begin
-        pointer <= last_bank + 3'd1;
+        upper <= upper_next;
       end
       dlv_pop <= grant;
       pdcp_valid <= load | (pdcp_valid & ~pdcp_ready);
@@ -97,10 +129,12 @@ module dlv_arb
   end
 
   // PDCP port registers
+  // Load a free port whenever any bank is eligible, so that the grant stays off
+  // the gate enable. A port that is not valid may show any data.
   logic [PDCP_PORTS-1:0][DLV_BITS-1:0] port_desc;
 
-  assign port_desc[0] = dlv_desc[first_bank];
-  assign port_desc[1] = dlv_desc[port1_bank];
+  assign port_desc[0] = first_desc;
+  assign port_desc[1] = port_free[0] ? second_desc : first_desc;
 
   for (genvar p = 0; p < PDCP_PORTS; p++) begin : g_port
     logic                port_clk;
@@ -108,7 +142,7 @@ module dlv_arb
 
     clk_gate u_gate (
       .clk         (clk),
-      .enable      (load[p]),
+      .enable      (port_free[p] & first_found),
       .test_enable (test_mode),
       .gclk        (port_clk)
     );

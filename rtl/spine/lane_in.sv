@@ -36,7 +36,6 @@ module lane_in
   logic [15:0] in_so;
   logic [15:0] in_len;
   logic [12:0] in_reserved;
-  logic [16:0] in_end;
 
   assign in_bearer = mac_desc[MD_BEARER +: 5];
   assign in_si = mac_desc[MD_SI +: 2];
@@ -44,24 +43,67 @@ module lane_in
   assign in_len = mac_desc[MD_LEN +: 16];
   assign in_reserved = mac_desc[MD_RSVD +: 13];
 
-  // check descriptor
-  logic push;
-  logic malformed;
-  logic disabled;
-  logic store;
+  // Find the carry out of a 16-bit sum with a tree of group carries, because the
+  // check follows the lane's late input delay.
+  function automatic logic carry_out(logic [15:0] a, logic [15:0] b);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    generate_bits = a & b;
+    propagate_bits = a | b;
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int i = 0; i < 16; i = i + 2 * span) begin
+        generate_bits[i + 2 * span - 1] = generate_bits[i + 2 * span - 1]
+          | (propagate_bits[i + 2 * span - 1] & generate_bits[i + span - 1]);
+        propagate_bits[i + 2 * span - 1] = propagate_bits[i + 2 * span - 1] & propagate_bits[i + span - 1];
+      end
+    end
+    return generate_bits[15];
+  endfunction
 
-  assign in_end = {1'b0, in_so} + {1'b0, in_len};
+  // check descriptor
+  // SO + length exceeds 65,536 when the sum carries out of 16 bits and its low
+  // half is not zero. The low half is zero exactly when each bit of SO xor
+  // length equals the OR of SO and length one bit lower, which needs no carry
+  // chain.
+  logic push;
+  logic sum_carry;
+  logic sum_low_zero;
+  logic malformed;
 
   assign push = mac_valid & mac_ready;
 
+  assign sum_carry = carry_out(in_so, in_len);
+  assign sum_low_zero = ((in_so ^ in_len) == {in_so[14:0] | in_len[14:0], 1'b0});
+
   assign malformed = (in_reserved != '0)
                    | (in_len == '0)
-                   | (in_end > 17'h1_0000)
+                   | (sum_carry & ~sum_low_zero)
                    | (((in_si == SI_WHOLE) | (in_si == SI_FIRST)) & (in_so != '0));
 
-  assign disabled = ~malformed & ~cfg_bearer_en[in_bearer];
+  // Register the check results and let every push take an entry. A descriptor
+  // that fails its checks is dropped from its entry in the next cycle, so the
+  // checks end at a register instead of steering the pointers and mac_ready.
+  logic fresh;
+  logic fresh_malformed;
+  logic fresh_bearer_off;
+  logic fresh_disabled;
+  logic drop;
 
-  assign store = push & ~malformed & ~disabled;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh <= 1'b0;
+    end else begin
+      fresh <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fresh_malformed <= malformed;
+    fresh_bearer_off <= ~cfg_bearer_en[in_bearer];
+  end
+
+  assign fresh_disabled = ~fresh_malformed & fresh_bearer_off;
+  assign drop = fresh & (fresh_malformed | fresh_bearer_off);
 
   // strip poll bit to bank segment format
   logic [SEG_BITS-1:0] in_segment;
@@ -73,16 +115,11 @@ module lane_in
   logic                write_pointer;
   logic                read_pointer;
   logic [SEG_BITS-1:0] entry_desc [2];
-  logic [1:0]          entry_poll;
 
-  // Write the data of every pushed descriptor, dropped or not, so the gate enable
-  // stays off the field checks. A dropped one lands in a free entry and is never
-  // marked valid.
   for (genvar e = 0; e < 2; e++) begin : g_entry
     logic                entry_write;
     logic                entry_clk;
     logic [SEG_BITS-1:0] entry_data;
-    logic                entry_data_poll;
 
     assign entry_write = push & (write_pointer == e[0]);
 
@@ -95,15 +132,22 @@ module lane_in
 
     always_ff @(posedge entry_clk) begin
       entry_data <= in_segment;
-      entry_data_poll <= mac_desc[MD_POLL];
     end
 
     assign entry_desc[e] = entry_data;
-    assign entry_poll[e] = entry_data_poll;
   end
 
+  // The entry written at the last edge is the one behind the write pointer. When
+  // it is dropped as the only entry the read pointer steps over it, and behind an
+  // older entry the write pointer steps back onto it.
+  logic last_entry;
+  logic drop_at_read;
+
+  assign last_entry = ~write_pointer;
+  assign drop_at_read = drop & (read_pointer != write_pointer);
+
   // drive the crossbar from the oldest entry
-  assign lane_valid = entry_valid[read_pointer];
+  assign lane_valid = entry_valid[read_pointer] & ~drop_at_read;
   assign lane_desc = entry_desc[read_pointer];
   assign lane_bank = entry_desc[read_pointer][SD_SN +: 3];
 
@@ -118,7 +162,10 @@ module lane_in
     if (pop) begin
       valid_next[read_pointer] = 1'b0;
     end
-    if (store) begin
+    if (drop) begin
+      valid_next[last_entry] = 1'b0;
+    end
+    if (push) begin
       valid_next[write_pointer] = 1'b1;
     end
   end
@@ -131,34 +178,33 @@ module lane_in
       mac_ready <= 1'b0;
     end else begin
       entry_valid <= valid_next;
-      write_pointer <= write_pointer ^ store;
-      read_pointer <= read_pointer ^ pop;
+      write_pointer <= write_pointer ^ push ^ (drop & ~drop_at_read);
+      read_pointer <= read_pointer ^ pop ^ drop_at_read;
       mac_ready <= ~init_busy & ~hold & ~(&valid_next);
     end
   end
 
-  // register event pulses
+  // event pulses
+  assign accepted = fresh & ~fresh_malformed & ~fresh_bearer_off;
+  assign drop_malformed = fresh & fresh_malformed;
+  assign drop_disabled = fresh & fresh_disabled;
+
+  // Load the SN report every cycle from the lane, so that it is shown from
+  // registers of its own in the cycle after the push and the scanner's window
+  // check starts from them, not from an entry selection.
+  logic [4:0]  report_bearer;
+  logic [11:0] report_sn;
+  logic        report_poll;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sn_valid <= 1'b0;
-      drop_malformed <= 1'b0;
-      drop_disabled <= 1'b0;
-    end else begin
-      sn_valid <= store;
-      drop_malformed <= push & malformed;
-      drop_disabled <= push & disabled;
-    end
+    report_bearer <= in_bearer;
+    report_sn <= mac_desc[MD_SN +: 12];
+    report_poll <= mac_desc[MD_POLL];
   end
 
-  assign accepted = sn_valid;
-
-  // Take the SN report from the entry written at the last edge. No write can reach
-  // that entry while the report is shown, so it needs no register of its own.
-  logic last_entry;
-
-  assign last_entry = ~write_pointer;
-  assign sn_bearer = entry_desc[last_entry][SD_BEARER +: 5];
-  assign sn = entry_desc[last_entry][SD_SN +: 12];
-  assign sn_poll = entry_poll[last_entry];
+  assign sn_valid = accepted;
+  assign sn_bearer = report_bearer;
+  assign sn = report_sn;
+  assign sn_poll = report_poll;
 
 endmodule

@@ -44,6 +44,18 @@ module seg_xbar
     end
   end
 
+  // Count both outcomes of a bank's credit return, which crosses the spine
+  // late, and pick one with it at the end.
+  logic [BANKS-1:0][3:0] credit_kept;
+  logic [BANKS-1:0][3:0] credit_returned;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      credit_kept[b] = credit[b] - {3'd0, bank_grant[b]};
+      credit_returned[b] = bank_grant[b] ? credit[b] : credit[b] + 4'd1;
+    end
+  end
+
   // credits and priority
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -53,7 +65,7 @@ module seg_xbar
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        credit[b] <= credit[b] - {3'd0, bank_grant[b]} + {3'd0, seg_credit[b]};
+        credit[b] <= seg_credit[b] ? credit_returned[b] : credit_kept[b];
         if (bank_grant[b]) begin
           priority_lane[b] <= bank_lane[b] + 2'd1;
         end
