@@ -25,13 +25,18 @@ set middle [expr {($channel_low + $channel_high) / 2}]
 
 # Fence each spine unit to its end of the spine
 # Units that serve one end keep all their cells there. The crossbar and the
-# through bus fence only their registers, so that the crossbar's selection for
-# each bank can sit at the bank's row. The top's own registers (reset and mode
-# pipelines) go to the middle, where the west pins enter. Other cells, and the
-# buffers of later repairs, may use the fenced area too.
+# through bus fence only their registers. The crossbar's credits and priorities
+# stay beside the lanes, where the grant is made, and its lane registers and
+# their gates go to the middle. These registers feed all eight banks, which span
+# the die, while the lanes' side has slack, so the middle halves their longest
+# path to a bank to about 500 um. The delivery arbiter stays at the north end
+# with its PDCP ports, because its grant waits for pdcp_ready, a late input at
+# that edge. The top's own registers (reset and mode pipelines) go to the
+# middle, where the west pins enter. Other cells, and the buffers of later
+# repairs, may use the fenced area too.
 set fences {
-  south  {u_lane_in* u_seg_xbar u_thru_pipe/*stage0*}
-  middle {u_win_scan u_mbist_seq u_csr u_axi_slave u_thru_pipe/*stage1* {}}
+  south  {u_lane_in* u_seg_xbar/credit* u_seg_xbar/priority* u_seg_xbar/xbar_idle* u_thru_pipe/*stage0*}
+  middle {u_win_scan u_mbist_seq u_csr u_axi_slave u_seg_xbar/*held* u_seg_xbar/g_lane*u_gate* u_thru_pipe/*stage1* {}}
   north  {u_dlv_arb u_status_build u_thru_pipe/*stage2*}
 }
 set whole_units {u_lane_in* u_win_scan u_mbist_seq u_csr u_axi_slave u_dlv_arb u_status_build}

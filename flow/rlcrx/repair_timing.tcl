@@ -3,10 +3,32 @@
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(LEVEL_DIR)/estimates.tcl
 
-# Repair setup and legalize again
+# Repair setup in passes until one gains too little
+# A single repair can judge the target out of reach and take all its changes
+# back, while a second pass on the same placement goes on from where the first
+# stopped. A pass that loses slack is taken back, and the loop ends there.
 estimate_parasitics -placement
-repair_timing -setup
-detailed_placement
+set worst [sta::worst_slack -max]
+puts [format "repair: before, worst slack %.1f ps" $worst]
+for {set pass 1} {$pass <= $repair_passes && $worst < $repair_setup_margin} {incr pass} {
+  begin_trial
+  repair_timing -setup -setup_margin $repair_setup_margin
+  detailed_placement
+  estimate_parasitics -placement
+  set slack [sta::worst_slack -max]
+  puts [format "repair: pass %d, worst slack %.1f ps, total %.1f ps" $pass $slack [sta::total_negative_slack -max]]
+  if {$slack < $worst} {
+    end_trial -undo
+    puts "repair: pass $pass lost slack and is taken back"
+    break
+  }
+  end_trial -keep
+  set gain [expr {$slack - $worst}]
+  set worst $slack
+  if {$gain < $repair_least_gain} {
+    break
+  }
+}
 check_placement -verbose
 
 # Report timing at the slow corner, macro paths and cells

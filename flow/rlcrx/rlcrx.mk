@@ -23,16 +23,19 @@ TOP_ENV = FLOW_DIR=$(ROOT)/flow LEVEL_DIR=$(TOP_FLOW) SETTINGS=$(TOP_SETTINGS) B
 T := $(TOP_BUILD)/stamps
 
 # top_step(stage, script, input): one layout session, timed
+# A session that runs past TOP_STAGE_LIMIT seconds is not converging and is
+# stopped.
+TOP_STAGE_LIMIT ?= 1800
 define top_step
 @mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
 @echo "$(TOP) $(1): running, log in $(TOP_BUILD)/logs/$(1).log"
 @start=$$(date +%s); \
-  $(TOP_ENV) INPUT=$(3) $(call run_layout,$(2),$(TOP_BUILD)/logs/$(1).log); \
+  $(TOP_ENV) INPUT=$(3) $(call run_layout_limited,$(2),$(TOP_BUILD)/logs/$(1).log,$(TOP_STAGE_LIMIT)); \
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(TOP_BUILD)/logs/runtime.txt
 endef
 
 .PHONY: $(TOP)-synth $(TOP)-counts $(TOP)-floorplan $(TOP)-scan $(TOP)-pdn $(TOP)-bumps $(TOP)-fences \
-  $(TOP)-gpl $(TOP)-dpl $(TOP)-place $(TOP)-clean
+  $(TOP)-gpl $(TOP)-dpl $(TOP)-place $(TOP)-route-check $(TOP)-clean
 $(TOP)-synth: $(TOP_BUILD)/1_synth.v
 $(TOP)-counts: $(TOP_BUILD)/reports/unit_counts.rpt
 $(TOP)-floorplan: $(TOP_BUILD)/2_1_floorplan.odb
@@ -43,6 +46,7 @@ $(TOP)-fences: $(TOP_BUILD)/2_4_fences.odb
 $(TOP)-gpl: $(TOP_BUILD)/3_1_gpl.odb
 $(TOP)-dpl: $(TOP_BUILD)/3_3_dpl.odb
 $(TOP)-place: $(TOP_BUILD)/3_4_place.odb
+$(TOP)-route-check: $(TOP_BUILD)/reports/3_5_grt.layers.rpt
 
 # Synthesis with each bank as a black box of its slow view
 # The bank's abstract rule writes its LEF and both Liberty views.
@@ -104,5 +108,12 @@ $(T)/place: $(TOP_BUILD)/3_3_dpl.odb FORCE
 $(TOP_BUILD)/3_4_place.odb: $(T)/place
 	$(call top_step,3_4_place,$(TOP_FLOW)/repair_timing.tcl,$(TOP_BUILD)/3_3_dpl.odb)
 
+# Global route check: timing on global routes and the layers of the worst paths
+$(TOP_BUILD)/reports/3_5_grt.layers.rpt: $(TOP_BUILD)/3_4_place.odb $(TOP_FLOW)/route_check.tcl $(TOP_SETTINGS)
+	$(call top_step,3_5_grt,$(TOP_FLOW)/route_check.tcl,$<)
+
 $(TOP)-clean:
 	rm -rf $(TOP_BUILD)
+
+# Clock tree, routing, GDS and views of the top
+-include $(ROOT)/flow/rlcrx/backend.mk

@@ -40,7 +40,7 @@ set min_clock_layer M4
 # Spine fences, heights in um from the south edge, around the middle and from
 # the north edge
 set south_height 70.0
-set middle_height 90.0
+set middle_height 120.0
 set north_height 70.0
 
 # Scan
@@ -71,3 +71,19 @@ set bump_size 16.0
 # Placement
 set place_density 0.55
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
+
+# Setup repair
+# Passes repeat while each gains at least repair_least_gain ps and the worst
+# slack is short of the margin. The margin covers what the spine's 1,000 um
+# bank paths lost from the placement estimate to global routes (83 to 97 ps).
+set repair_setup_margin 80.0
+set repair_passes 4
+set repair_least_gain 5.0
+
+# Global route check
+# The check times the placed top on global routes and measures the layers of
+# the wires on the worst paths, counting nets of route_check_long um and more
+# as long.
+set route_check_adjustment 0.25
+set route_check_paths 300
+set route_check_long 40.0
