@@ -95,7 +95,7 @@ The plan was reviewed twice before design work, each time by engineers who had n
    * - SR-4
      - A gap read for t-Reassembly on every merge of SN RX_Next costs an issue pair each time, and competes with STATUS for the single gap port.
      - medium
-     - The banks keep a hole flag per slot and report it after each merge of the SN equal to their mirrored RX_Next and on each RX_Next broadcast. Gap reads serve STATUS only.
+     - The banks keep a hole flag per slot and report it after each merge of the SN equal to their mirrored RX_Next and on each RX_Next broadcast. Gap reads serve STATUS walks, and one restart question after a t-Reassembly expiry when RX_Highest_Status differs from RX_Next.
      - ``test=inorder``, ``rlc_messages``
    * - SR-5
      - A late copy of an SN below RX_Next reaches the lane. The lane report raises RX_Next_Highest to an SN outside the window, and t-Reassembly starts on it.
@@ -105,7 +105,7 @@ The plan was reviewed twice before design work, each time by engineers who had n
    * - MC-1
      - RX_Next = 0 and RX_Highest_Status = 1. SN 1 completes during a scan, the pending flag repeats only the RX_Next scan, and RX_Highest_Status stays on a delivered SN.
      - high
-     - A pending flag repeats both the RX_Next scan and the RX_Highest_Status scan.
+     - A pending flag repeats the scan that ran, and every completion while RX_Highest_Status is above RX_Next queues an RX_Highest_Status scan, so RX_Highest_Status never stays on a delivered SN.
      - ``test=status`` (case status_rescan), ``rlc_messages``
    * - MC-2
      - A completion row waits in the write buffer and a later completion of the same row is written straight to the macro. The older buffered row then drains over it, and the later SN reads as missing for good.

@@ -173,6 +173,8 @@ MAC descriptor (96 bits)
 
 A descriptor is accepted and discarded, and counted in CNT_MALFORMED, when a reserved bit is set, the length is zero, SO + length exceeds 65,536, or SI is 00 or 01 with a nonzero SO. A well-formed descriptor of a bearer whose BEARER_EN bit is 0 is accepted, discarded and counted in CNT_DISABLED. Every other accepted descriptor is counted in CNT_ACCEPTED and reaches a bank, which may still drop it as a duplicate (CNT_DUPLICATE), as outside the window (CNT_WINDOW) or as a slot conflict or interval overflow (CNT_CONFLICT).
 
+A lane stores every descriptor it accepts and drops one that fails its checks a cycle later. When the lane's other entry is full, ``mac_ready`` therefore falls for one cycle after a discarded descriptor.
+
 PDCP descriptor (64 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -242,7 +244,7 @@ A report costs 3 bytes of ``ul_budget`` for the header and, for each NACK entry,
 Registers
 ---------
 
-The address is a 12-bit byte address and every register is 32 bits wide. Reserved bits read as zero. Writes to RO registers and reads of WO registers return OKAY and have no effect (reads return zero). Any address outside the map returns SLVERR. Counters wrap at 2\ :sup:`32` and clear on a core reset.
+The address is a 12-bit byte address and every register is 32 bits wide. The register block answers a request in its second ``clk`` cycle, because the addressed MBIST result is selected in a cycle of its own. Reserved bits read as zero. Writes to RO registers and reads of WO registers return OKAY and have no effect (reads return zero). Any address outside the map returns SLVERR. Counters wrap at 2\ :sup:`32` and clear on a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +351,7 @@ The address is a 12-bit byte address and every register is 32 bits wide. Reserve
      - 0
      - m = 0 to 33. 31 fail, 7:0 first failing address.
 
-Macro m is, for bank b, 4b tag, 4b+1 intervals low, 4b+2 intervals high and 4b+3 bitmap. Macros 32 and 33 are the spine register files ``u_rf0`` and ``u_rf1``.
+Macro m is, for bank b, 4b tag, 4b+1 intervals low, 4b+2 intervals high and 4b+3 bitmap. Macros 32 and 33 are the spine register files ``u_rf0`` and ``u_rf1``. A bank macro's failing address is read from the bank's own controller, which holds it until the next start or core reset.
 
 A counter can lag the event it counts by up to four cycles, because the pulses are registered on their way to the register block. Counters are exact once the block has been idle for eight cycles.
 
@@ -443,12 +445,12 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - ``mbist_mode`` falling during a run
      - The run is abandoned, STATUS bit 4 stays 0 and the initialization sweep restores the macros.
    * - Deliveries from many banks in one cycle
-     - Two a cycle reach PDCP, in round-robin order over the banks. The order of deliveries is free.
+     - Two a cycle reach PDCP, in round-robin order over the banks, and a bank is never taken in two consecutive cycles. The order of deliveries is free.
 
 Bank partition ports
 --------------------
 
-``rlcrx_bank #(INTERVALS = 8)`` is placed eight times. Every input is registered inside the bank and every output comes from a flop, so the spine drives and captures each signal in a single cycle of spine wire. ``bank_id`` is tied to the bank number b, and the bank owns the SNs whose bits 2:0 equal b.
+``rlcrx_bank #(INTERVALS = 8)`` is placed eight times. Every input except ``dlv_pop`` is registered inside the bank and every output comes from a flop, so the spine drives and captures each signal in a single cycle of spine wire. The port budgets are derived in the specification. ``bank_id`` is tied to the bank number b, and the bank owns the SNs whose bits 2:0 equal b.
 
 .. list-table::
    :header-rows: 1
@@ -525,7 +527,7 @@ Bank partition ports
    * - ``dlv_pop``
      - in
      - 1
-     - The spine took the head. The bank pops in the cycle it sees ``dlv_pop``.
+     - The spine took the head. It is not registered in the bank but selects the head load, so the head changes in the cycle after ``dlv_pop``.
    * - ``drop_dup``, ``drop_window``, ``drop_conflict``
      - out
      - 1 each
@@ -543,4 +545,4 @@ Bank partition ports
      - 1, 4, 32
      - Done until the next start, fail flag per macro, first failing address per macro (8 bits each, tag, intervals low, intervals high, bitmap)
 
-The spine never takes a delivery from bank b in the cycle after it took one, because the head of the delivery FIFO changes two cycles after a take. The spine sends a block clear no earlier than the cycle after the RX_Next broadcast that moved RX_Next out of the block.
+The spine never takes a delivery from bank b while its ``dlv_pop`` to bank b is high, because the head still shows the popped entry in that cycle. The spine sends a block clear no earlier than the cycle after the RX_Next broadcast that moved RX_Next out of the block.

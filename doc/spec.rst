@@ -3,7 +3,7 @@ Quilcene-RLCRX specification
 
 Quilcene-RLCRX is the RLC acknowledged-mode receive reassembly engine of a 5G NR handset modem, built in ASAP7 for 850 MHz at SS, 0.63 V and 100 C. It takes segment descriptors from four MAC lanes, keeps the byte ranges received for every SDU under reassembly, posts each completed SDU to PDCP, moves the receive window and builds STATUS PDUs for the uplink MAC. Payload never passes through the block. The data path writes it to L2 memory, and the descriptors carry its L2 address.
 
-The block has two levels. The partition ``rlcrx_bank`` is hardened once and placed eight times, and the top ``rlcrx`` holds the spine logic, the eight banks and a pass-through bus of another block. Ports, registers and the outcome of colliding requests are specified in the interface document. Figures marked as planning estimates will be replaced by those of the first synthesis.
+The block has two levels. The partition ``rlcrx_bank`` is hardened once and placed eight times, and the top ``rlcrx`` holds the spine logic, the eight banks and a pass-through bus of another block. Ports, registers and the outcome of colliding requests are specified in the interface document.
 
 Protocol
 --------
@@ -36,13 +36,13 @@ Units
    * - Unit
      - Function
    * - ``lane_in`` (4)
-     - Lane input register holding up to two descriptors, descriptor checks, report of each good SN and poll bit to ``win_scan``
+     - Lane input register of two entries, which takes every pushed descriptor and drops one that fails its checks a cycle later, and a report of each good SN and poll bit to ``win_scan`` from registers of its own
    * - ``seg_xbar``
      - A credit counter for each bank's input FIFO, at most one grant a bank a cycle with rotating lane priority, the four lane registers, and a per-bank selection fed straight from them
    * - ``win_scan``
-     - Window state of 32 bearers, the 512-SN bitmap read engine, RX_Next broadcast, block clears, t-Reassembly, the drain and sweep of a re-establishment
+     - Window state of 32 bearers, the 512-SN bitmap read engine, RX_Next broadcast, block clears, polls, t-Reassembly, t-StatusProhibit, the drain and sweep of a re-establishment
    * - ``status_build``
-     - STATUS walks, gap reads, NACK ranges, ``ul_budget``, t-StatusProhibit and the ``ul_*`` stream
+     - STATUS walks, gap reads, NACK ranges, ``ul_budget`` and the ``ul_*`` stream
    * - ``dlv_arb``
      - Round-robin collection from eight banks onto two PDCP ports, and a completion report (bearer, SN) of each delivery to ``win_scan``
    * - ``thru_pipe``
@@ -50,7 +50,7 @@ Units
    * - ``axi_slave``, ``csr``
      - AXI4-Lite protocol in ``axi_clk``, registers, counters, the tick generator and the re-establishment sequencer in ``clk``
    * - ``mbist_seq``
-     - Start of the nine MBIST controllers, March C- on the two register files, collection of results for all 34 macros
+     - Start of the nine MBIST controllers, March C- on the two register files, pass or fail of all 34 macros
    * - ``bank_in``
      - Bank input register and eight-entry FIFO with credit return
    * - ``slot_pipe``, ``interval_merge``
@@ -95,7 +95,7 @@ SN bits 2:0 select the bank. Within a bank the slot of an SN is {bearer, SN[5:3]
    * - 63:60
      - zero
 
-The two interval macros hold up to ``INTERVALS`` byte intervals per slot, four in each 128-bit word as {end[15:0], start[15:0]} at bits 32k, low intervals in the first macro. Intervals are sorted by start, disjoint and non-adjacent (end + 1 < next start). ``INTERVALS`` is 8 as planned and can be set from 4 to 8. The interval macros need no clearing, because a zero interval count makes their contents void.
+The two interval macros hold up to ``INTERVALS`` byte intervals per slot, four in each 128-bit word as {end[15:0], start[15:0]} at bits 32k, low intervals in the first macro. Intervals are sorted by start, disjoint and non-adjacent (end + 1 < next start). ``INTERVALS`` is 8 and can be set from 4 to 8 (see Cells and area). The interval macros need no clearing, because a zero interval count makes their contents void.
 
 The bitmap row of SN s is {bearer, s[11:9]} and its bit is s[8:3]. One row in each of the eight banks covers a block of 512 consecutive SNs, and a bearer has eight blocks.
 
@@ -130,7 +130,14 @@ Checks in M1 are made in this order, and the first that applies decides:
 #. A segment whose merge would need more than ``INTERVALS`` intervals is dropped (``drop_conflict``).
 #. Otherwise the segment is merged, claiming the slot if it is free. The SDU is complete when one interval covers bytes 0 to length − 1 and the last segment has been seen.
 
-On completion the slot is freed, the hole flag cleared, the bitmap bit set and a delivery pushed. The bank holds issue when its delivery FIFO could not take the deliveries of the segments already in the pipeline. The delivery FIFO drains to the spine by ``dlv_pop``, and ``dlv_arb`` reports each delivery to ``win_scan`` in the cycle after it registers it for PDCP.
+On completion the slot is freed, the hole flag cleared, the bitmap bit set and a delivery pushed. The bank holds issue when its delivery FIFO could not take the deliveries of the segments already in the pipeline.
+
+Deliveries
+~~~~~~~~~~
+
+The delivery FIFO drains to the spine by ``dlv_pop``. This is the one bank input that is not registered first, because it selects the load of the FIFO's head register, so the head changes in the cycle after the pop. ``dlv_arb`` therefore skips a bank in the cycle in which it pops it, while the old head still shows.
+
+Each cycle ``dlv_arb`` finds the first two banks with a delivery in round-robin order from its pointer. A port is free when it is not valid or its ``pdcp_ready`` is high. Port 0 takes the first bank when it is free. Port 1 takes the second when port 0 is free as well, and the first otherwise. The pointer then moves past the last bank taken. ``dlv_arb`` reports each delivery (bearer, SN) to ``win_scan`` in the first cycle in which it is valid on its PDCP port, which can be before PDCP accepts it.
 
 Bitmap port and write buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -148,57 +155,109 @@ Scanner requests wait while the buffer is full. While the buffer is full the ban
 Gap reads
 ~~~~~~~~~
 
-A gap read for STATUS takes the next issue pair ahead of waiting segments and follows the pipeline as a segment would, with the same forwarding, so it reflects every segment issued before it. If the tag holds the SN, the gaps are the missing byte ranges between 0 and the last byte (length − 1 when the last segment has been seen, otherwise an open end {last interval end + 1, 0xFFFF}). If the slot does not hold the SN, the response is one gap {0, 0xFFFF}. The response has one to three beats of up to four pairs in ascending order. Gap reads serve STATUS only, and a STATUS report costs the owning bank one issue pair for each missing SN that it examines.
+A gap read for STATUS takes the next issue pair ahead of waiting segments and follows the pipeline as a segment would, with the same forwarding, so it reflects every segment issued before it. If the tag holds the SN, the gaps are the missing byte ranges between 0 and the last byte (length − 1 when the last segment has been seen, otherwise an open end {last interval end + 1, 0xFFFF}). If the slot does not hold the SN, the response is one gap {0, 0xFFFF}. The response has one to three beats of up to four pairs in ascending order. A STATUS walk costs the owning bank one issue pair for each missing SN that it examines. The one other gap read is the restart question after a t-Reassembly expiry (see t-Reassembly).
 
 Hole flags
 ~~~~~~~~~~
 
 Each bank keeps a hole flag for each of its 256 slots, written by M2. For a merged segment of a partial SDU the flag is set when the SDU has a missing byte below its highest received byte (more than one interval, or a first interval that does not start at 0), and cleared otherwise. The flag is cleared when the slot is freed or swept.
 
-A bank reports (bearer, SN, flag) in two cases. After M2 merges a segment of a partial SDU whose SN equals the bank's mirrored RX_Next, it reports the new flag. When it receives an RX_Next broadcast for an SN that it owns, it reports that slot's flag one or two cycles later. A merge report takes the report register first, and a broadcast report is then sent the next cycle and samples the flag then, so the last report always carries the latest flag. ``win_scan`` takes a report only when its SN equals the bearer's current RX_Next.
+A bank reports (bearer, SN, flag) in two cases. After M2 merges a segment of a partial SDU whose SN equals the bank's mirrored RX_Next, it reports the new flag. When it receives an RX_Next broadcast for an SN that it owns, it reports that slot's flag one or two cycles later. A merge report takes the report register first, and a broadcast report is then sent the next cycle and samples the flag then, so the last report always carries the latest flag.
+
+Broadcasts are at least 12 cycles apart. For 12 cycles after a broadcast ``win_scan`` takes reports of its bearer only for the new RX_Next, and until that report arrives the bearer's hole flag counts as unknown. At other times every report is of the current RX_Next, because a bank reports only the SN equal to its mirror. Hole reports serve t-Reassembly's start and stop rules in place of gap reads, and the restart question after an expiry is the only gap read not made for a STATUS walk.
 
 If the slot holds another SN that shares it, the report carries that SN's flag. The flag is only used while RX_Next_Highest = RX_Next + 1, and then no SN above RX_Next has been received, so a shared slot cannot hold one.
 
 Window scanner
 --------------
 
-``win_scan`` holds RX_Next and RX_Next_Highest of all bearers in flops, and RX_Next_Status_Trigger, RX_Highest_Status, the t-Reassembly count and the deferred poll in the two register files. It receives the lane reports, the completion reports of ``dlv_arb`` and the hole reports of the banks.
+``win_scan`` holds RX_Next and RX_Next_Highest of all bearers in flops, and the rest of each bearer's state in the two register files, one word a bearer in each. It receives the lane reports, the completion reports of ``dlv_arb`` and the hole reports of the banks.
+
+Bearer state is read and written by operations, issued one every three cycles. An operation registers its address, reads both register files, registers the read data, and computes and writes back the new words. The next read edge follows the write edge, so no write needs forwarding. A slot goes to the scan engine first, then to a t-Reassembly restart, a sent STATUS report, a STATUS trigger and a poll, in that order. A slot that none of them needs visits a bearer. A broadcast or a hole report marks its bearer for the next free slot once its hole flag is known, and these visits alternate with a round-robin sweep over all 32 bearers.
+
+.. list-table:: ``u_rf0`` word (46 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - RX_Highest_Status
+   * - 12
+     - lower deferred poll valid
+   * - 24:13
+     - lower deferred poll SN
+   * - 25
+     - upper deferred poll valid
+   * - 37:26
+     - upper deferred poll SN
+   * - 38
+     - STATUS report wanted
+   * - 39
+     - t-StatusProhibit running
+   * - 40
+     - t-Reassembly running
+   * - 45:41
+     - zero
+
+.. list-table:: ``u_rf1`` word (46 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 11:0
+     - RX_Next_Status_Trigger
+   * - 28:12
+     - t-Reassembly expiry tick
+   * - 45:29
+     - t-StatusProhibit expiry tick
 
 Lane reports
 ~~~~~~~~~~~~
 
-A lane report of SN x for a bearer whose window holds x raises RX_Next_Highest to x + 1 when x ≥ RX_Next_Highest, and then runs the t-Reassembly rules. A report of an SN outside the window is ignored. The bank may still drop the segment as a duplicate or a conflict, which then looks like a lost segment and starts t-Reassembly as one would.
+``lane_in`` reports each good SN in the cycle after its push. A report of SN x for a bearer whose window holds x raises RX_Next_Highest to x + 1 when x ≥ RX_Next_Highest, and marks the bearer for the start rule at its next visit. When several lanes report one bearer in a cycle, the highest SN in the window counts. A report of an SN outside the window is ignored. The bank may still drop the segment as a duplicate or a conflict, which then looks like a lost segment and starts t-Reassembly as one would.
 
 Scans
 ~~~~~
 
-The scanner judges every completion against its own state, never against a bank's mirror. While no scan of the bearer runs, a completion equal to RX_Next requests a scan from RX_Next, and a completion equal to RX_Highest_Status requests a scan from RX_Highest_Status. A completion of the bearer that arrives between a scan's first read request and its result sets the bearer's pending flag, and when the scan ends with the flag set, both a scan from RX_Next and a scan from RX_Highest_Status run again. One engine serves all bearers in round-robin order.
+The scanner judges every completion against its own state, never against a bank's mirror. A completion equal to RX_Next queues a scan from RX_Next. Any completion of the bearer while RX_Highest_Status lies above RX_Next queues a scan from RX_Highest_Status. RX_Highest_Status is in a register file, out of reach of the completion ports, so a flag per bearer, written at the end of every scan, stands in for the comparison with it. A scan that finds nothing new leaves the state as it was. Completions queue their scans also while a scan of the bearer runs, and a completion of the bearer that arrives after a scan's start operation marks that scan pending, so it runs again when it ends.
 
-A scan reads the block that holds its start from all eight banks (512 bits) and finds the first SN at or above the start whose bit reads as missing. Three rules decide how a bit reads:
+One engine serves the scans. A re-establishment goes first, then a block query of the STATUS builder, then a t-Reassembly expiry, and then the queued scans in round-robin order over the bearers.
 
-* An SN below the current RX_Next reads as received, whatever its bit holds.
-* An SN at or above RX_Next_Highest reads as missing.
-* Any other SN reads as its bit.
+A scan reads the block that holds its start from all eight banks (512 bits) and finds the first SN at or above the start whose bit reads as missing. An SN below the current RX_Next reads as received, whatever its bit holds, and any other SN reads as its bit. The search ends at RX_Next + 2,048, which reads as missing. Bits at or above RX_Next_Highest are clear, because a bit is set only after the lane report of its SN has raised RX_Next_Highest, and every block is cleared before the scan that moved RX_Next past it ends. A scan therefore stops at RX_Next_Highest at the latest without comparing with it.
 
-An RX_Next scan that finds no missing SN in its block sets RX_Next to the next block's base, broadcasts it, clears the block it left in all eight banks, and only then reads the next block. RX_Next therefore never passes a block's base plus 2,048, where the block's SNs come back into the window, before that block is clear. When the scan finds a missing SN, RX_Next takes that SN and is broadcast. A clear is sent no earlier than the cycle after its broadcast, and the broadcast and the clear request pass the same register into the bank, so the bank's mirror has moved before the clear is written.
+An RX_Next scan reads block after block until it finds a missing SN. RX_Next then takes that SN and is broadcast once, and the scan clears every block it passed in all eight banks before it ends. A clear is sent no earlier than the cycle after the broadcast, and the broadcast and the clear request pass the same register into the bank, so the bank's mirror has moved before the clear is written. The earlier text stepped RX_Next one block at a time with a broadcast and a clear for each block. A single broadcast is safe, because a block that comes back into the window before its clear holds only SNs that the peer cannot send yet. The peer's transmit window starts at or below the old RX_Next until a STATUS PDU acknowledges more, and the clears end long before the peer can act on a STATUS PDU.
 
-An RX_Highest_Status scan goes on block by block without clearing. Whenever RX_Next moves, RX_Highest_Status is raised to RX_Next if it would otherwise lie below it, so RX_Highest_Status never stays below RX_Next.
+An RX_Highest_Status scan goes on block by block without clearing. RX_Highest_Status is raised to RX_Next whenever it would lie below it, so it never stays below RX_Next.
 
 t-Reassembly
 ~~~~~~~~~~~~
 
-Timers count ticks of the tick generator, one every TICK_DIV + 1 cycles, so a timer runs between T and T + 1 ticks. t-Reassembly starts and stops as in section 5.2.3.2.3, after each lane report and each RX_Next move. Where the rules ask whether SDU RX_Next has a missing byte below its last received byte, ``win_scan`` uses the last hole report for RX_Next. After RX_Next moves, the bearer's timer decision waits for the hole report of the new RX_Next, which the owning bank sends within two cycles of the broadcast.
+Timers count ticks of the tick generator, one every TICK_DIV + 1 cycles. A timer started for T ticks expires at the T-th tick after its start, between T − 1 and T tick periods later, and is acted on at the bearer's next visit.
 
-On expiry (section 5.2.3.2.4) the scanner runs an RX_Highest_Status scan from RX_Next_Status_Trigger, or from RX_Highest_Status if that is higher. Placements of the bearer neither start nor stop the timer until that scan ends. The timer then restarts when RX_Next_Highest > RX_Highest_Status + 1, or when RX_Next_Highest = RX_Highest_Status + 1 and SDU RX_Highest_Status has a hole. The hole is known from the last report when RX_Highest_Status equals RX_Next, and is assumed present otherwise. This assumption costs at most one further timer run, after which RX_Highest_Status reaches RX_Next_Highest. The start and stop rules then run once more, and the expiry triggers a STATUS report.
+The stop rule of section 5.2.3.2.3 is applied at every visit. The start rule is applied at a visit when the bearer had a lane report, a hole report or an RX_Next move since its last visit and no expiry of the bearer is in hand. Where the rules ask whether SDU RX_Next has a missing byte below its last received byte, ``win_scan`` uses the last hole report for RX_Next, so RX_Next_Status_Trigger = RX_Next + 1 stops the timer only once that report has arrived without a hole. The earlier text applied the stop rule only after a change, at the pace of the sweep. In loss-free in-order traffic RX_Next moved faster than that, and the timer expired after its stop condition had come true.
+
+An expiry is taken at a visit when no other expiry is in hand and no hole report of a new RX_Next is due, and otherwise at a later visit. The scan engine then handles it in three steps:
+
+#. Any waiting RX_Next scan of the bearer runs first, once, so the expiry is judged against a settled RX_Next.
+#. The stop rule is checked against that RX_Next. If it is met, the expiry is dropped and the start rule runs in its place.
+#. Otherwise an RX_Highest_Status scan runs from RX_Next_Status_Trigger (section 5.2.3.2.4), its result becomes RX_Highest_Status, and a STATUS report is triggered.
+
+The timer then restarts when RX_Next_Highest > RX_Highest_Status + 1, or when RX_Next_Highest = RX_Highest_Status + 1 and SDU RX_Highest_Status has a missing byte below its last received byte. When RX_Highest_Status equals RX_Next, the last hole report answers. Otherwise ``win_scan`` asks the owning bank by one gap read, which ``status_build`` makes before it starts another report, and the STATUS report waits for the answer. The earlier text assumed a hole in that case, which could cost a further timer run and STATUS PDU.
 
 STATUS builder
 --------------
 
-A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1 for the bearer in BEARER_SEL. A poll of SN x triggers at once when x < RX_Highest_Status or x ≥ RX_Next + 2,048, and is otherwise deferred until RX_Highest_Status passes x (section 5.3.4). While t-StatusProhibit runs, triggers are merged into one report sent when it expires. The timer starts when the header beat is accepted.
+A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1 for the bearer in BEARER_SEL. A poll of SN x triggers at once when x < RX_Highest_Status or x ≥ RX_Next + 2,048, and is otherwise deferred until RX_Highest_Status passes x (section 5.3.4). A bearer holds two deferred polls, the lowest and the highest, and a poll between them is answered at the latest with the highest. A poll that arrives while ``win_scan`` still holds an earlier one, and every poll after the first in one cycle, triggers at once.
 
-``status_build`` samples ``ul_budget``, RX_Next and RX_Highest_Status when a report starts, and walks the bitmap from RX_Next up to RX_Highest_Status with the scanner's read engine. Every SN below the bearer's current RX_Next reads as received, because its block may have been cleared while ``ul_ready`` held the walk. For each missing SN the builder asks the owning bank for its gaps. A response of the single gap {0, 0xFFFF} marks the SN as wholly missing, and runs of wholly missing SNs become one NACK entry with a NACK range of up to 255. Any other response gives one NACK entry for each gap, with SOstart and SOend.
+t-StatusProhibit is kept in ``win_scan``'s register files with t-Reassembly and starts when the header beat is accepted. While it runs, triggers are merged into one report, which goes out at the bearer's first visit after the expiry at which the builder is free.
 
-The builder stops before the first NACK entry that would not fit in the budget and sets ACK_SN to the first SN not reported. Otherwise ACK_SN is RX_Highest_Status. Every SN below ACK_SN that is not in a NACK entry has been delivered. A budget too small for the header beat sends nothing, and the trigger stays pending.
+``status_build`` samples ``ul_budget``, RX_Next and RX_Highest_Status when a report starts, and walks the bitmap from RX_Next up to RX_Highest_Status with the scanner's read engine. Every SN below the bearer's current RX_Next reads as received, because its block may have been cleared while ``ul_ready`` held the walk. For each missing SN the builder asks the owning bank for its gaps.
+
+A block query returns the first missing SN at or above the walk position, and the scanner then searches the same rows again for the first received SN above it, which ends the run of missing SNs unless the block ends first. The builder makes a gap read for each SN of that run without another block query, until it stages a NACK beat. ``ul_ready`` can hold the walk at that point, so the bitmap is read afresh afterwards. A long run of wholly missing SNs thus costs one block read for each block and each NACK entry it spans, and one gap read per SN, which takes one issue pair in the owning bank.
+
+A response of the single gap {0, 0xFFFF} marks the SN as wholly missing, and runs of wholly missing SNs become one NACK entry with a NACK range of up to 255. Any other response gives one NACK entry for each gap, with SOstart and SOend.
+
+The builder stops before the first NACK entry that would not fit in the budget and sets ACK_SN to the first SN not reported. Otherwise ACK_SN is RX_Highest_Status. Every SN below ACK_SN that is not in a NACK entry has been delivered. A budget smaller than the header's 3 bytes still gets the header beat alone, with ACK_SN at the first missing SN.
 
 Initialization, reset and re-establishment
 ------------------------------------------
@@ -228,20 +287,41 @@ Each bank then clears the bearer's eight tag words, eight bitmap rows and eight 
 MBIST and scan
 --------------
 
-Each bank has its own March C- controller and collars, and ``mbist_seq`` runs the ninth controller on the two register files. A write of CTRL bit 0 while ``mbist_mode`` = 1 starts all nine together. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) takes 10 operations a word, so a 256-word macro takes 2,560 cycles with the data backgrounds all zeros and all ones. The 256x64 and 256x128 macros of a bank run at the same time. The register files take 320 cycles in parallel. The sequencer adds its start and collection, and a run ends within 2,600 cycles, under the 3,000 required. Results are pass or fail and the first failing address of each of the 34 macros. MBIST destroys macro contents, and the sweep that ends ``mbist`` mode restores them.
+Each bank has its own March C- controller and collars, and ``mbist_seq`` runs the ninth controller on the two register files. A write of CTRL bit 0 while ``mbist_mode`` = 1 starts all nine together. March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) takes 10 operations a word, so a 256-word macro takes 2,560 cycles with the data backgrounds all zeros and all ones. The 256x64 and 256x128 macros of a bank run at the same time. The register files take 320 cycles in parallel. The sequencer adds its start and collection, and the testbench times a run from the CTRL write to a read of STATUS bit 4 (see Measured figures). If a controller has not reported 2,990 cycles after the start, the sequencer ends the run and marks that controller's macros as failed. MBIST destroys macro contents, and the sweep that ends ``mbist`` mode restores them.
+
+Results are pass or fail and the first failing address of each of the 34 macros. ``mbist_seq`` keeps every pass or fail and the register files' failing addresses. The banks' first failing addresses are read from the bank controllers, which hold them until the next start. ``csr`` selects the addressed result in a cycle of its own, because it comes from a bank across the spine, and therefore answers every AXI request in its second core cycle.
 
 Scan is full, with clock gates that take ``test_mode`` on their test enable. Each bank has four chains and the spine four, 36 in all, and no chain exceeds 1,500 flops. Because ASAP7's scan flop has only a QN output, a chain inverts at every flop, and the shift test expects it. In shift mode the tester drives both clock ports with one 100 MHz waveform, so one chain can hold flops of both domains behind a lockup latch.
 
 Floorplan and clocking
 ----------------------
 
-The die is a tall strip of about 176 µm by 1,090 µm. The banks sit in four rows with one mirrored pair per row, west and east of a north-south spine 70 µm wide, with channels of at most 12 µm between rows. Bank b sits in row b/2 (row 0 south), west for even b and east for odd b. West banks are placed R0 and east banks MY, so the two banks of a row present each pin at the same height.
+The die is a tall strip, sized under Cells and area. The banks sit in four rows with one mirrored pair per row, west and east of a north-south spine 70 µm wide, with a narrow channel between rows. Bank b sits in row b/2 (row 0 south), west for even b and east for odd b. West banks are placed R0 and east banks MY, so the two banks of a row present each pin at the same height.
 
 Inside a bank the four macros stand in one column against the outer edge with their pins toward the spine. From north to south they are tag, intervals high, intervals low and bitmap. The merge logic lies beside the interval macros, and every bank port is on the spine edge.
 
-The spine runs south to north in the order of the data. Lane inputs, the crossbar and the first through-bus stage are at the south end. ``win_scan`` with its two register files, ``mbist_seq``, ``csr`` and the second through-bus stage are in the middle, opposite the west-edge AXI and test pins, which reach the spine through the channel between rows 1 and 2. ``dlv_arb``, ``status_build`` and the third through-bus stage are at the north end.
+The spine runs south to north in the order of the data, and its registers are fenced to three areas of the spine's width. Other cells, and the buffers of later repairs, can be placed anywhere.
 
-Every bank input and output is registered inside the bank. The spine drives bank inputs from its own unit registers and captures bank outputs in the consuming unit, so a bank port path is flop to flop with one cycle for up to 1,000 µm of repeated spine wire and one level of selection. The bank's port budgets therefore hold in all eight placements, and the spine adds no register of its own at the bank edge.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Fence
+     - Height
+     - Contents
+   * - south
+     - 70 µm
+     - ``lane_in``, the crossbar's credits and priorities, the first through-bus stage
+   * - middle
+     - 120 µm, centred on the channel between rows 1 and 2
+     - ``win_scan`` with its two register files, ``mbist_seq``, ``csr``, ``axi_slave``, the crossbar's lane registers, the top's reset and mode registers, the second through-bus stage
+   * - north
+     - 70 µm
+     - ``dlv_arb``, ``status_build``, the third through-bus stage
+
+The middle fence lies opposite the west-edge AXI and test pins, which reach the spine through the channel between rows 1 and 2. The crossbar's lane registers feed all eight banks, so in the middle their longest path to a bank is about 500 µm instead of 1,000 µm from the south end. The lanes' side of those registers has slack, and the credits and priorities stay beside the lanes. ``dlv_arb`` stays at the north end with the PDCP ports, because its grant waits for ``pdcp_ready``, which arrives late at that edge.
+
+Every bank input except ``dlv_pop`` is registered inside the bank, and every output comes from a flop. The spine drives bank inputs from its own unit registers and captures bank outputs in the consuming unit, so a bank port path is flop to flop in one cycle, with up to 1,000 µm of repeated spine wire and one level of selection. The bank's port budgets therefore hold in all eight placements, and the spine adds no register of its own at the bank edge.
 
 Banks route on M1 to M5 and hold their supply straps on M5. The top routes signals up to M7 and places its power mesh on M8 and M9, with stacked vias down to the banks' M5 straps. Power enters at flip-chip bumps on M9, one every 50 µm for each rail, which gives about 3 by 21 bumps a rail on this die. The IR analysis takes them as source points on the straps under each bump.
 
@@ -253,86 +333,108 @@ Sizes and margins
 Cells and area
 ~~~~~~~~~~~~~~
 
-The budget is 20,000 cells a bank and 17,000 in the spine, 177,000 in all. A bank is estimated at 3,300 µm² of cells with scan and repair and 4,213 µm² of macros, which at 54% utilization gives a core of (3,300 + 4,213) / 0.54 = 13,900 µm², about 53 µm by 262 µm. Two banks and the spine give a width of 2 × 53 + 70 = 176 µm. Four rows and three channels give 4 × 262 + 3 × 12 = 1,084 µm, and the die edge brings it to about 1,090 µm. These are planning estimates.
+The budget is 20,000 cells a bank and 17,000 in the spine, 177,000 in all, and 5,600 flops in each bank and in the spine, so that four scan chains of 1,500 hold them. The figures below come from the bank's synthesis report and from the top's synthesis counted by unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Flops
+   * - ``rlcrx_bank`` (``INTERVALS`` = 8)
+     - 14,308
+     - 4,004
+   * - spine
+     - 27,244
+     - 5,405
+   * - ``rlcrx``, eight banks and the spine
+     - 141,708
+     - 37,437
+
+The bank is under its budget, so ``INTERVALS`` stays at 8, the largest value accepted. The spine is over its budget, mostly in ``win_scan``, which compares and raises RX_Next_Highest of 32 bearers for four lanes at once and searches 512 bits for a scan. Its flops stay under the limit, so the excess costs area but no scan chain, and the total stays within budget.
+
+The bank core is sized from the synthesized cell area with scan flops (2,504 µm²), grown by 16% to 2,905 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,905 + 4,213) / 0.54 = 13,181 µm², a core of 50.76 µm by 259.74 µm, and with 1.08 µm margins a die of 52.92 µm by 261.9 µm. The routed bank lands at 54.13%.
+
+Two bank columns and the spine give a width of 2 × 52.92 + 70.04 = 175.88 µm, the spine being snapped to the site width. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 175.88 µm by 1,078.38 µm.
 
 Flops
 ~~~~~
 
-Four chains of 1,500 hold 6,000 flops, and each bank and the spine are held to 5,600. The unit figures below are planning estimates to be replaced by the first synthesis.
+The synthesized netlist of the bank is flat, so its flops are counted by instance name.
 
-.. list-table:: Bank flops (planning estimate)
+.. list-table:: Bank flops
    :header-rows: 1
 
    * - Unit
      - Flops
-     - Basis
+     - Largest part
    * - ``bank_in``
      - 750
-     - input register 83, FIFO 8 × 82, pointers and credit
+     - FIFO 8 × 82
    * - ``slot_pipe``, ``interval_merge``
-     - 1,460
-     - macro output registers 384, M1 stage 500, M2 and forward register 400, issue and addresses
+     - 1,687
+     - macro output registers, M1 and M2 stages, forward register, 256 hole flags
    * - ``bmp_port``
-     - 220
-     - write buffer 2 × 72, request and response registers
-   * - ``win_mirror`` and hole flags
-     - 675
-     - mirrors 32 × 12, hole flags 256, report register
+     - 231
+     - write buffer 2 × 72
+   * - ``win_mirror``
+     - 384
+     - mirrors 32 × 12
    * - ``gap_read``
-     - 175
-     - response beat 128, count, state
+     - 312
+     - response beat 128
    * - ``dlv_fifo``
-     - 585
-     - FIFO 8 × 64, output register
+     - 522
+     - FIFO 8 × 64
    * - ``bank_mbist``
-     - 120
+     - 62
      - address, operation, fail flags and addresses
-   * - reset, mode, drop pulses
-     - 30
+   * - input registers, reset and mode
+     - 56
      -
    * - total
-     - 4,015
-     - limit 5,600
+     - 4,004
+     -
 
-.. list-table:: Spine flops (planning estimate)
+.. list-table:: Spine cells and flops
    :header-rows: 1
 
    * - Unit
+     - Cells
      - Flops
-     - Basis
    * - ``lane_in`` (4)
-     - 860
-     - two descriptors of 97 bits a lane, checks, report
+     - 1,808
+     - 760
    * - ``seg_xbar``
-     - 390
-     - lane registers 4 × 82, bank selections, credit counters 8 × 4
+     - 2,879
+     - 401
    * - ``win_scan``
-     - 1,460
-     - RX_Next and RX_Next_Highest 32 × 24, block capture 512, request flags, engine state
+     - 14,422
+     - 2,160
    * - ``status_build``
-     - 450
-     - gap capture 133, beat staging 128, walk state, budget
+     - 2,092
+     - 372
    * - ``dlv_arb``
-     - 180
-     - PDCP registers 2 × 65, completion reports, pops
+     - 1,094
+     - 148
    * - ``thru_pipe``
+     - 1,632
      - 816
-     - 3 × 272
    * - ``axi_slave``
-     - 120
-     - address, data, strobes, responses
+     - 317
+     - 94
    * - ``csr``
-     - 430
-     - configuration 101, counters 8 × 32, tick, re-establishment sequencer
+     - 2,331
+     - 539
    * - ``mbist_seq``
-     - 390
-     - fail flags 34, failing addresses 34 × 8, register-file controller
+     - 608
+     - 110
    * - reset and mode pipeline
-     - 6
-     -
+     - 61
+     - 5
    * - total
-     - 5,102
-     - limit 5,600
+     - 27,244
+     - 5,405
 
 Latency
 ~~~~~~~
@@ -359,14 +461,33 @@ Latency counts from the cycle in which the completing segment is accepted on a l
    * - total
      - 10
 
-Under the sustained workload banks complete in clusters, so a completing segment can wait two cycles for its bank and two for a PDCP port at once. The bound is then 10 + 2 + 2 = 14 cycles, the required limit with nothing to spare, and the testbench measures this joint worst case.
+Under the sustained workload banks complete in clusters, so a completing segment can wait two cycles for its bank and two for a PDCP port at once. The bound is then 10 + 2 + 2 = 14 cycles, the required limit with nothing to spare. The testbench measured no more than the zero-load latency in that workload (see Measured figures), so the joint wait did not arise there.
 
 Throughput
 ~~~~~~~~~~
 
 A bank accepts one segment every two cycles, so eight banks sustain four segments a cycle when SNs are spread over the banks. Two PDCP ports carry two deliveries a cycle, so four segments a cycle hold only while SDUs average at least two segments. Whole SDUs run at two segments a cycle. The sustained workload feeds four distinct banks every cycle with three segments an SDU, no loss and no poll, so the PDCP ports carry 1.33 deliveries a cycle and no gap read takes an issue pair.
 
-The testbench reports ``FIGURE segments_per_kcycle N`` (accepted segments per 1,000 cycles over the measured window), ``FIGURE latency_max_cycles N`` and, in its MBIST run, ``FIGURE mbist_cycles N``.
+Measured figures
+~~~~~~~~~~~~~~~~
+
+The testbench reports these figures in its sustained workload and MBIST runs. A rate counts accepted segments per 1,000 cycles over the measured window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench figure
+     - Measured
+     - Required
+   * - ``FIGURE segments_per_kcycle``
+     - 4,000
+     - 4,000, four segments a cycle
+   * - ``FIGURE latency_max_cycles``
+     - 10
+     - 14 at most
+   * - ``FIGURE mbist_cycles``
+     - 2,575
+     - under 3,000
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -386,13 +507,39 @@ Timing budgets
    * - Macro paths
      - At least 60 ps setup slack in ``func``. The macro views are typical only, so they carry a 10% derate and their figures are estimates. The 218 ps clock-to-output of a macro lands in a register.
    * - Bank ports
-     - Flop to flop across the spine in one cycle, up to 1,000 µm of repeated wire and one selection
+     - As in the next table
    * - External ports
      - As in the interface document, 590 ps for the MAC lanes, 530 ps for PDCP, 470 ps for the uplink MAC, 650 ps for the through bus and 940 ps for AXI4-Lite
    * - Same-slot merge loop
      - Two cycles, forward register through M1 and M2
    * - Threshold voltage
      - RVT for flops and clock buffers, LVT for logic, SLVT at most 32% of cells
+
+A bank port path has 1,141 ps, the period less the setup uncertainty. Its spine side is one register, one level of selection and up to 1,000 µm of repeated wire. The bank's budgets are the delays outside the bank, counted from the bank's mean clock arrival, and each holds 100 ps for the skew between a spine register and that mean. They were set from the routed bank's own pin-to-register and register-to-pin delays, which the last column gives as routed at these budgets. ``dlv_pop`` gets less, because it drives the delivery FIFO's head-load select without a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank ports
+     - Outside the bank
+     - Spine path, after skew
+     - Left in the bank
+     - Routed bank
+   * - registered inputs
+     - 900 ps
+     - 800 ps
+     - 241 ps
+     - 210 ps
+   * - outputs
+     - 900 ps
+     - 800 ps
+     - 241 ps
+     - 199 ps
+   * - ``dlv_pop``
+     - 750 ps
+     - 650 ps
+     - 391 ps
+     - 365 ps
 
 Model checking
 --------------
@@ -517,7 +664,7 @@ Each counterexample below changed a rule of this specification and is a case for
      - A lane report outside the window changes no state.
    * - ``RULE_RESCAN_BOTH``
      - RX_Next = 0 and RX_Highest_Status = 1. SN 1 completes during an expiry scan, the pending flag repeats only the RX_Next scan, and RX_Highest_Status stays on a delivered SDU (51,876 states).
-     - A pending flag repeats both scans.
+     - A completion queues the RX_Highest_Status scan also while a scan of the bearer runs, and a pending flag repeats the scan that ran.
    * - ``RULE_DRAIN``
      - A re-establishment sweeps while a block read is in flight. The stale result moves the new RX_Next past an SDU that was never delivered (7,537 states).
      - The sweep waits until the pipeline is drained.
@@ -534,4 +681,4 @@ Each counterexample below changed a rule of this specification and is a case for
      - A completion row waits in the buffer, and a later completion of the same row is written straight to the macro. The older buffered row then drains over it and loses the later bit (3,099,118 states).
      - A completion written to the macro deletes buffered entries of its row, and a buffered row replaces an older entry of the same row.
 
-Other rules were decided without a counterexample. With ``RULE_CLEAR_CANCEL``, ``RULE_WAIT_FULL``, ``RULE_SKIP_ISSUE`` or ``RULE_PENDING`` off the pipeline model still passed. At four segments a run the write buffer never fills, so the wait and skip rules of the write buffer are not checked by the model and rest on the testbench (a whole-SDU workload at the bank's limit while RX_Next advances). The pending flag matters only together with RX_Highest_Status, which the message model covers. The clear that cancels buffered writes is kept as a guard, because a completion to a row being cleared would need an SN below RX_Next. With ``RULE_BLOCK_STEP`` or ``RULE_STOP_AT_HIGHEST`` off the message model did not finish within the time limit on one thread, so the block-by-block clearing and the stop at RX_Next_Highest stand as decisions. Without them RX_Next could jump past a block's base plus 2,048 before its clear, and a scan that counts SNs below RX_Next as received could run round the SN space.
+Other rules were decided without a counterexample. With ``RULE_CLEAR_CANCEL``, ``RULE_WAIT_FULL``, ``RULE_SKIP_ISSUE`` or ``RULE_PENDING`` off the pipeline model still passed. At four segments a run the write buffer never fills, so the wait and skip rules of the write buffer are not checked by the model and rest on the testbench (a whole-SDU workload at the bank's limit while RX_Next advances). The pending flag matters only together with RX_Highest_Status, which the message model covers. The clear that cancels buffered writes is kept as a guard, because a completion to a row being cleared would need an SN below RX_Next. With ``RULE_BLOCK_STEP`` or ``RULE_STOP_AT_HIGHEST`` off the message model did not finish within the time limit on one thread, so both stand as decisions of the model. Without them RX_Next could jump past a block's base plus 2,048 before its clear, and a scan that counts SNs below RX_Next as received could run round the SN space. The RTL meets both aims in another way (see Scans). It broadcasts RX_Next once and clears the passed blocks afterwards, before the peer can send into them, and it ends every scan at the window end.
