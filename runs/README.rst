@@ -31,7 +31,7 @@ before the clock tree.
      - n/a
      - n/a
      - 14,297 synthesized, 54.8% utilization
-     - :doc:`r01_bank_first_synthesis`
+     - ``r01_bank_first_synthesis.rst``
    * - R2
      - aef5a46
      - rlcrx
@@ -42,7 +42,7 @@ before the clock tree.
      - n/a
      - n/a
      - 25,590 synthesized spine cells, 61,229 placed
-     - :doc:`r02_top_first_placement`
+     - ``r02_top_first_placement.rst``
    * - R3
      - 8cab21f
      - rlcrx_bank
@@ -53,7 +53,7 @@ before the clock tree.
      - n/a
      - n/a
      - 4,031 RTL registers proved
-     - :doc:`r03_bank_equivalence`
+     - ``r03_bank_equivalence.rst``
    * - R4
      - 6239efa
      - rlcrx_bank
@@ -64,4 +64,26 @@ before the clock tree.
      - 0
      - 0 router, 0 deck
      - 18,505 placed, 58% utilization
-     - :doc:`r04_bank_routed`
+     - ``r04_bank_routed.rst``
+   * - R5
+     - 7d2d6b2
+     - rlcrx_bank
+     - GDS, sign-off timing and layout groups
+     - +35.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 18,678 placed, 54.13% utilization
+     - ``r05_bank_sizing.rst``
+   * - R6
+     - 329ab21
+     - rlcrx
+     - global route
+     - +127.9 placed, +49.7 global route
+     - 0
+     - not judged
+     - 0 (473 edges over adjusted capacity)
+     - n/a
+     - 27,244 synthesized spine cells
+     - ``r06_top_paths.rst``
