@@ -247,6 +247,8 @@ module rlcrx_tb;
     $finish;
   end
 
+  bit reset_acted = 1'b0;
+
   // drive and check the ports once a cycle, at the falling edge
   always @(negedge clk) begin
     cycle++;
@@ -263,11 +265,16 @@ module rlcrx_tb;
       mbist_fall_cycle = cycle;
     end
     if (rst_low_cycles == 6 || mbist_high_cycles == 8) clear_expected();
+    if (rst_low_cycles == 6) reset_acted = 1'b1;
 
+    // Judge no output before the first reset has passed the reset pipeline,
+    // since gate-level runs start from random flop states.
     check_quiet();
     drive_lanes();
-    watch_pdcp();
-    watch_uplink();
+    if (reset_acted) begin
+      watch_pdcp();
+      watch_uplink();
+    end
     watch_thru();
   end
 
