@@ -175,6 +175,8 @@ A descriptor is accepted and discarded, and counted in CNT_MALFORMED, when a res
 
 A lane stores every descriptor it accepts and drops one that fails its checks a cycle later. When the lane's other entry is full, ``mac_ready`` therefore falls for one cycle after a discarded descriptor.
 
+Descriptors of one lane reach each bank in the order in which the lane accepted them. A descriptor for one bank can overtake an earlier one of the same lane for another bank while that one waits for its bank. Segments of one SN always share a bank, and banks are independent, so the outcome is the same as in lane order.
+
 PDCP descriptor (64 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

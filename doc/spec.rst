@@ -36,9 +36,9 @@ Units
    * - Unit
      - Function
    * - ``lane_in`` (4)
-     - Lane input register of two entries, which takes every pushed descriptor and drops one that fails its checks a cycle later, and a report of each good SN and poll bit to ``win_scan`` from registers of its own
+     - Lane input register of two entries, which takes every pushed descriptor, drops one that fails its checks a cycle later and offers both entries to the crossbar, and a report of each good SN and poll bit to ``win_scan`` from registers of its own
    * - ``seg_xbar``
-     - A credit counter for each bank's input FIFO, at most one grant a bank a cycle with rotating lane priority, the four lane registers, and a per-bank selection fed straight from them
+     - A credit counter for each bank's input FIFO, at most one grant a bank and one a lane each cycle with rotating lane priority, the four lane registers, and a per-bank selection fed straight from them
    * - ``win_scan``
      - Window state of 32 bearers, the 512-SN bitmap read engine, RX_Next broadcast, block clears, polls, t-Reassembly, t-StatusProhibit, the drain and sweep of a re-establishment
    * - ``status_build``
@@ -67,6 +67,13 @@ Units
      - March C- controller for the bank's four macros
 
 Memories stand behind wrappers that hold the MBIST collar (``sram_sp_256x64``, ``sram_sp_256x128``, ``rf_1r1w_32x46``), and clock gates behind ``clk_gate``. Each bank has a ``fakeram_256x64`` tag, two ``fakeram_256x128`` interval macros and a ``fakeram_256x64`` bitmap. The spine has two ``fakeregfile_32x46``. That makes 34 macros.
+
+Crossbar
+~~~~~~~~
+
+Each lane offers its older entry to the bank that SN bits 2:0 select, and its younger entry too when that one goes to another bank. In every cycle the crossbar grants a bank at most one descriptor and takes at most one from a lane. A bank with credit serves older entries first, starting at its priority lane, and its priority then moves past the lane it served. A bank with credit that no older entry asks for is offered to the first lane in its priority order whose younger entry goes there. That lane takes it when its own older entry is not granted, because the older entry's bank has no credit or went to another lane. A lane lower in the order does not get the bank in that cycle, even when the offer is not taken, so the offer never waits for another lane's grant.
+
+A younger entry can therefore pass only an entry of another bank. The segments of one SN all go to one bank, so they reach it in lane order and the bank's input FIFO keeps that order. Banks are independent, so the result is the same as with every descriptor in lane order. Without the pass, lanes that drift onto one bank block each other at their older entries while other banks stand idle.
 
 Bank tables
 -----------
@@ -345,10 +352,10 @@ The budget is 20,000 cells a bank and 17,000 in the spine, 177,000 in all, and 5
      - 14,308
      - 4,004
    * - spine
-     - 27,244
+     - 27,780
      - 5,405
    * - ``rlcrx``, eight banks and the spine
-     - 141,708
+     - 142,244
      - 37,437
 
 The bank is under its budget, so ``INTERVALS`` stays at 8, the largest value accepted. The spine is over its budget, mostly in ``win_scan``, which compares and raises RX_Next_Highest of 32 bearers for four lanes at once and searches 512 bits for a scan. Its flops stay under the limit, so the excess costs area but no scan chain, and the total stays within budget.
@@ -403,19 +410,19 @@ The synthesized netlist of the bank is flat, so its flops are counted by instanc
      - Cells
      - Flops
    * - ``lane_in`` (4)
-     - 1,808
+     - 1,892
      - 760
    * - ``seg_xbar``
-     - 2,879
+     - 3,458
      - 401
    * - ``win_scan``
-     - 14,422
+     - 14,294
      - 2,160
    * - ``status_build``
-     - 2,092
+     - 2,089
      - 372
    * - ``dlv_arb``
-     - 1,094
+     - 1,089
      - 148
    * - ``thru_pipe``
      - 1,632
@@ -424,16 +431,16 @@ The synthesized netlist of the bank is flat, so its flops are counted by instanc
      - 317
      - 94
    * - ``csr``
-     - 2,331
+     - 2,320
      - 539
    * - ``mbist_seq``
-     - 608
+     - 628
      - 110
    * - reset and mode pipeline
      - 61
      - 5
    * - total
-     - 27,244
+     - 27,780
      - 5,405
 
 Latency
@@ -466,7 +473,7 @@ Under the sustained workload banks complete in clusters, so a completing segment
 Throughput
 ~~~~~~~~~~
 
-A bank accepts one segment every two cycles, so eight banks sustain four segments a cycle when SNs are spread over the banks. Two PDCP ports carry two deliveries a cycle, so four segments a cycle hold only while SDUs average at least two segments. Whole SDUs run at two segments a cycle. The sustained workload feeds four distinct banks every cycle with three segments an SDU, no loss and no poll, so the PDCP ports carry 1.33 deliveries a cycle and no gap read takes an issue pair.
+A bank accepts one segment every two cycles, so eight banks sustain four segments a cycle when SNs are spread over the banks. Two PDCP ports carry two deliveries a cycle, so four segments a cycle hold only while SDUs average at least two segments. Whole SDUs run at two segments a cycle. Eight bearers that each send one SDU at a time in three in-order segments, two bearers to a lane, must reach 3,000 segments per 1,000 cycles, and reach 4,000 because a younger entry can pass an older one that waits for its bank. The sustained workload feeds four distinct banks every cycle with three segments an SDU, no loss and no poll, so the PDCP ports carry 1.33 deliveries a cycle and no gap read takes an issue pair.
 
 Measured figures
 ~~~~~~~~~~~~~~~~

@@ -80,6 +80,9 @@ module rlcrx
   logic [LANES-1:0][SEG_BITS-1:0]  lane_desc;
   logic [LANES-1:0][2:0]           lane_bank;
   logic [LANES-1:0]                lane_grant;
+  logic [LANES-1:0]                second_valid;
+  logic [LANES-1:0][2:0]           second_bank;
+  logic [LANES-1:0]                second_grant;
   logic [LANES-1:0]                lane_accepted;
   logic [LANES-1:0]                lane_malformed;
   logic [LANES-1:0]                lane_disabled;
@@ -225,7 +228,10 @@ module rlcrx
     .lane_valid     (lane_valid[0]),
     .lane_desc      (lane_desc[0]),
     .lane_bank      (lane_bank[0]),
+    .second_valid   (second_valid[0]),
+    .second_bank    (second_bank[0]),
     .lane_grant     (lane_grant[0]),
+    .second_grant   (second_grant[0]),
     .accepted       (lane_accepted[0]),
     .drop_malformed (lane_malformed[0]),
     .drop_disabled  (lane_disabled[0]),
@@ -248,7 +254,10 @@ module rlcrx
     .lane_valid     (lane_valid[1]),
     .lane_desc      (lane_desc[1]),
     .lane_bank      (lane_bank[1]),
+    .second_valid   (second_valid[1]),
+    .second_bank    (second_bank[1]),
     .lane_grant     (lane_grant[1]),
+    .second_grant   (second_grant[1]),
     .accepted       (lane_accepted[1]),
     .drop_malformed (lane_malformed[1]),
     .drop_disabled  (lane_disabled[1]),
@@ -271,7 +280,10 @@ module rlcrx
     .lane_valid     (lane_valid[2]),
     .lane_desc      (lane_desc[2]),
     .lane_bank      (lane_bank[2]),
+    .second_valid   (second_valid[2]),
+    .second_bank    (second_bank[2]),
     .lane_grant     (lane_grant[2]),
+    .second_grant   (second_grant[2]),
     .accepted       (lane_accepted[2]),
     .drop_malformed (lane_malformed[2]),
     .drop_disabled  (lane_disabled[2]),
@@ -294,7 +306,10 @@ module rlcrx
     .lane_valid     (lane_valid[3]),
     .lane_desc      (lane_desc[3]),
     .lane_bank      (lane_bank[3]),
+    .second_valid   (second_valid[3]),
+    .second_bank    (second_bank[3]),
     .lane_grant     (lane_grant[3]),
+    .second_grant   (second_grant[3]),
     .accepted       (lane_accepted[3]),
     .drop_malformed (lane_malformed[3]),
     .drop_disabled  (lane_disabled[3]),
@@ -306,17 +321,20 @@ module rlcrx
 
   // segment crossbar
   seg_xbar u_seg_xbar (
-    .clk        (clk),
-    .rst_n      (func_rst_n),
-    .test_mode  (test_mode),
-    .lane_valid (lane_valid),
-    .lane_desc  (lane_desc),
-    .lane_bank  (lane_bank),
-    .lane_grant (lane_grant),
-    .seg_valid  (seg_valid),
-    .seg_desc   (seg_desc),
-    .seg_credit (seg_credit),
-    .xbar_idle  (xbar_idle)
+    .clk          (clk),
+    .rst_n        (func_rst_n),
+    .test_mode    (test_mode),
+    .lane_valid   (lane_valid),
+    .lane_desc    (lane_desc),
+    .lane_bank    (lane_bank),
+    .second_valid (second_valid),
+    .second_bank  (second_bank),
+    .lane_grant   (lane_grant),
+    .second_grant (second_grant),
+    .seg_valid    (seg_valid),
+    .seg_desc     (seg_desc),
+    .seg_credit   (seg_credit),
+    .xbar_idle    (xbar_idle)
   );
 
   // window scanner and STATUS builder

@@ -18,7 +18,10 @@ module lane_in
   output logic                lane_valid,
   output logic [SEG_BITS-1:0] lane_desc,
   output logic [2:0]          lane_bank,
+  output logic                second_valid,
+  output logic [2:0]          second_bank,
   input  logic                lane_grant,
+  input  logic                second_grant,
 
   output logic                accepted,
   output logic                drop_malformed,
@@ -146,12 +149,23 @@ module lane_in
   assign last_entry = ~write_pointer;
   assign drop_at_read = drop & (read_pointer != write_pointer);
 
-  // drive the crossbar from the oldest entry
+  // offer the older entry to the crossbar
   assign lane_valid = entry_valid[read_pointer] & ~drop_at_read;
-  assign lane_desc = entry_desc[read_pointer];
   assign lane_bank = entry_desc[read_pointer][SD_SN +: 3];
 
+  // Offer the younger entry too when it goes to another bank. The crossbar can
+  // then take it past a waiting older entry, and each bank still receives its
+  // segments in lane order.
+  assign second_bank = entry_desc[~read_pointer][SD_SN +: 3];
+  assign second_valid = entry_valid[~read_pointer] & ~drop & (second_bank != lane_bank);
+
+  // Select with the older entry's grant, the earlier of the two, because the
+  // crossbar takes the younger entry only when it does not grant the older.
+  assign lane_desc = lane_grant ? entry_desc[read_pointer] : entry_desc[~read_pointer];
+
   // update occupancy
+  // Taking the younger entry frees the slot behind the older one, so the write
+  // pointer steps back onto it.
   logic       pop;
   logic [1:0] valid_next;
 
@@ -161,6 +175,9 @@ module lane_in
     valid_next = entry_valid;
     if (pop) begin
       valid_next[read_pointer] = 1'b0;
+    end
+    if (second_grant) begin
+      valid_next[~read_pointer] = 1'b0;
     end
     if (drop) begin
       valid_next[last_entry] = 1'b0;
@@ -178,7 +195,7 @@ module lane_in
       mac_ready <= 1'b0;
     end else begin
       entry_valid <= valid_next;
-      write_pointer <= write_pointer ^ push ^ (drop & ~drop_at_read);
+      write_pointer <= write_pointer ^ push ^ (drop & ~drop_at_read) ^ second_grant;
       read_pointer <= read_pointer ^ pop ^ drop_at_read;
       mac_ready <= ~init_busy & ~hold & ~(&valid_next);
     end

@@ -10,7 +10,10 @@ module seg_xbar
   input  logic [LANES-1:0]                lane_valid,
   input  logic [LANES-1:0][SEG_BITS-1:0]  lane_desc,
   input  logic [LANES-1:0][2:0]           lane_bank,
+  input  logic [LANES-1:0]                second_valid,
+  input  logic [LANES-1:0][2:0]           second_bank,
   output logic [LANES-1:0]                lane_grant,
+  output logic [LANES-1:0]                second_grant,
 
   output logic [BANKS-1:0]                seg_valid,
   output logic [BANKS-1:0][SEG_BITS-1:0]  seg_desc,
@@ -25,22 +28,67 @@ module seg_xbar
   logic [BANKS-1:0]      bank_grant;
   logic [BANKS-1:0][1:0] bank_lane;
 
-  // grant one lane per bank, starting at the bank's priority lane
+  // grant older entries, one lane per bank, starting at the bank's priority lane
+  logic [BANKS-1:0]      head_wanted;
+  logic [BANKS-1:0]      head_taken;
+  logic [BANKS-1:0][1:0] head_lane;
+
   always_comb begin
     lane_grant = '0;
-    bank_grant = '0;
-    bank_lane = '0;
+    head_wanted = '0;
+    head_taken = '0;
+    head_lane = '0;
     for (int b = 0; b < BANKS; b++) begin
       for (int k = 0; k < LANES; k++) begin
         logic [1:0] lane;
         lane = priority_lane[b] + k[1:0];
-        if (!bank_grant[b] && lane_valid[lane] && lane_bank[lane] == b[2:0]
-            && credit[b] != '0) begin
-          bank_grant[b] = 1'b1;
-          bank_lane[b] = lane;
-          lane_grant[lane] = 1'b1;
+        if (lane_valid[lane] && lane_bank[lane] == b[2:0]) begin
+          head_wanted[b] = 1'b1;
+          if (!head_taken[b] && credit[b] != '0) begin
+            head_taken[b] = 1'b1;
+            head_lane[b] = lane;
+            lane_grant[lane] = 1'b1;
+          end
         end
       end
+    end
+  end
+
+  // Offer a bank that no older entry wants to the first lane in its priority
+  // order whose younger entry goes there. That lane takes it only when its own
+  // older entry is not granted. A lane further down the order waits even then,
+  // so that the offer depends on no lane's grant and is ready with it.
+  logic [BANKS-1:0]      second_found;
+  logic [BANKS-1:0][1:0] second_lane;
+  logic [LANES-1:0]      second_offer;
+
+  always_comb begin
+    second_found = '0;
+    second_lane = '0;
+    second_offer = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < LANES; k++) begin
+        logic [1:0] lane;
+        lane = priority_lane[b] + k[1:0];
+        if (!second_found[b] && second_valid[lane] && second_bank[lane] == b[2:0]) begin
+          second_found[b] = 1'b1;
+          second_lane[b] = lane;
+          second_offer[lane] = ~head_wanted[b] & (credit[b] != '0);
+        end
+      end
+    end
+  end
+
+  assign second_grant = second_offer & ~lane_grant;
+
+  // settle each bank's grant
+  logic [BANKS-1:0] bank_offer;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_offer[b] = head_taken[b] | (second_found[b] & ~head_wanted[b] & (credit[b] != '0));
+      bank_grant[b] = head_taken[b] | (second_found[b] & second_grant[second_lane[b]]);
+      bank_lane[b] = head_taken[b] ? head_lane[b] : second_lane[b];
     end
   end
 
@@ -57,6 +105,8 @@ module seg_xbar
   end
 
   // credits and priority
+  // A bank's priority moves past a lane it offered to even when that lane takes
+  // its older entry instead, which keeps the update clear of the lane grants.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
@@ -66,7 +116,7 @@ module seg_xbar
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         credit[b] <= seg_credit[b] ? credit_returned[b] : credit_kept[b];
-        if (bank_grant[b]) begin
+        if (bank_offer[b]) begin
           priority_lane[b] <= bank_lane[b] + 2'd1;
         end
       end
@@ -82,9 +132,11 @@ module seg_xbar
     logic                held_clk;
     logic [SEG_BITS-1:0] held_data;
 
+    // Enable with the offer rather than the younger entry's grant, which is
+    // the same once ORed with the older entry's grant and settles earlier.
     clk_gate u_gate (
       .clk         (clk),
-      .enable      (lane_grant[i]),
+      .enable      (lane_grant[i] | second_offer[i]),
       .test_enable (test_mode),
       .gclk        (held_clk)
     );
