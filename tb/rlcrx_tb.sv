@@ -1584,12 +1584,14 @@ module rlcrx_tb;
     wait (test_ready);
     case (test_name)
       "inorder": names = '{"inorder_hole"};
-      "window": names = '{"window_wrap", "window_highest", "window_old", "window_scan"};
+      "window": names = '{"window_wrap", "window_highest", "window_old", "window_scan", "window_edges",
+                          "window_search"};
       "status": names = '{"status_budget", "status_reassembly", "status_hole", "status_poll", "status_ranges",
                           "status_rescan"};
-      "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks"};
-      "reest": names = '{"reest_fifo", "reest_partial"};
-      "bank0": names = '{"bank0_flood", "bank0_buffer"};
+      "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks", "segments_bounds",
+                            "segments_intervals"};
+      "reest": names = '{"reest_fifo", "reest_partial", "reest_scan"};
+      "bank0": names = '{"bank0_flood", "bank0_buffer", "bank0_holes"};
       "backpressure": names = '{"backpressure_mix"};
       default: names = {};
     endcase
