@@ -237,7 +237,7 @@ ci: ci-function ci-model-tests ci-bank ci-early
 	@echo "ci: all stages passed"
 
 ci-function:
-	$(SIGNOFF) run signoff/rlcrx.toml --only lock,design,bench --out $(CI_OUT)/rlcrx-function -j 8
+	$(SIGNOFF) run signoff/rlcrx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rlcrx-function -j 8
 
 ci-model-tests:
 	$(PYTHON) -m pytest -q tests/test_model.py
