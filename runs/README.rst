@@ -87,3 +87,14 @@ before the clock tree.
      - n/a
      - 27,244 synthesized spine cells
      - ``r06_top_paths.rst``
+   * - R7
+     - 93e322c
+     - rlcrx_bank
+     - whole sign-off
+     - +35.6
+     - 0
+     - +11.1
+     - 0
+     - 0 router, 0 deck
+     - 18,678 placed, 2,922.7 um2 of cells
+     - ``r07_bank_signoff.rst``
