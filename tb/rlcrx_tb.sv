@@ -1589,9 +1589,9 @@ module rlcrx_tb;
       "status": names = '{"status_budget", "status_reassembly", "status_hole", "status_poll", "status_ranges",
                           "status_rescan"};
       "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks", "segments_bounds",
-                            "segments_intervals"};
+                            "segments_intervals", "segments_gaps"};
       "reest": names = '{"reest_fifo", "reest_partial", "reest_scan"};
-      "bank0": names = '{"bank0_flood", "bank0_buffer", "bank0_holes"};
+      "bank0": names = '{"bank0_flood", "bank0_buffer", "bank0_holes", "bank0_expiry"};
       "backpressure": names = '{"backpressure_mix"};
       default: names = {};
     endcase

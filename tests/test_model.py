@@ -234,6 +234,20 @@ def test_ranges_split_at_255():
     assert (second["sn"], second["range"]) == (265, 40)
 
 
+def test_gaps_above_2047_in_every_position():
+    m = model.run_case((ROOT / "tests/cases/segments_gaps.case").read_text().splitlines())
+    beats = reports(m, 22)[-1]
+    gaps = {}
+    for beat in beats[:-1]:
+        fields = nack_fields(beat)
+        if fields["e2"]:
+            gaps.setdefault(fields["sn"], []).append((fields["so_start"], fields["so_end"]))
+    assert gaps[2048] == [(0, 8199), (8300, 8999), (9100, 9999), (10100, 10999), (11100, 11999), (12100, 12949),
+                          (13120, 13999), (14100, 15399), (15600, 0xFFFF)]
+    assert gaps[2056] == [(0, 99), (200, 299), (400, 499), (600, 32999), (33100, 0xFFFF)]
+    assert header_fields(beats[-1])["ack"] == 2057
+
+
 # bank 0 flood and block clearing
 def test_flood_and_next_lap():
     m = model.run_case((ROOT / "tests/cases/bank0_flood.case").read_text().splitlines())
