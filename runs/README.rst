@@ -98,3 +98,14 @@ before the clock tree.
      - 0 router, 0 deck
      - 18,678 placed, 2,922.7 um2 of cells
      - ``r07_bank_signoff.rst``
+   * - R8
+     - 15722a9
+     - both
+     - coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - top 29 of 30 and 17 of 20, bank 28 of 30 and 18 of 20
+     - ``r08_mutants.rst``
