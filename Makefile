@@ -180,7 +180,8 @@ $(BANK_BUILD)/abstract/$(BANK).lef: $(BANK_STAMPS)/abstract
 	@mkdir -p $(BANK_BUILD)/abstract
 	$(call bank_step,7_abstract_slow,$(ROOT)/flow/scripts/abstract.tcl,$(BANK_BUILD)/final.odb,CORNER=slow)
 	$(call bank_step,7_abstract_fast,$(ROOT)/flow/scripts/abstract.tcl,$(BANK_BUILD)/final.odb,CORNER=fast)
-$(BANK_BUILD)/abstract/$(BANK)_slow.lib $(BANK_BUILD)/abstract/$(BANK)_fast.lib: $(BANK_BUILD)/abstract/$(BANK).lef
+	$(call bank_step,7_abstract_typical,$(ROOT)/flow/scripts/abstract.tcl,$(BANK_BUILD)/final.odb,CORNER=typical)
+$(BANK_BUILD)/abstract/$(BANK)_slow.lib $(BANK_BUILD)/abstract/$(BANK)_fast.lib $(BANK_BUILD)/abstract/$(BANK)_typical.lib: $(BANK_BUILD)/abstract/$(BANK).lef
 
 # Sign-off of the bank
 # The timing groups alone run between layouts; the whole run takes minutes.
@@ -248,5 +249,5 @@ ci-bank:
 
 ci-early: ci-bank
 	$(SIGNOFF) run signoff/rlcrx_bank.toml --early $(BANK_BUILD)/3_2_stitch.def --out $(CI_OUT)/rlcrx_bank-early
-	$(MAKE) $(BANK)-abstract rlcrx-synth
+	$(MAKE) $(BANK)-abstract rlcrx-synth rlcrx-bumps
 	$(SIGNOFF) run signoff/rlcrx.toml --early $(BUILD)/rlcrx/1_synth.v --out $(CI_OUT)/rlcrx-early
