@@ -1,4 +1,5 @@
-include = "signoff/rlcrx.limits.toml"
+# The bump feed points of the power grid are written by the top's floorplan.
+include = ["signoff/rlcrx.limits.toml", "build/rlcrx/bump_sources.toml"]
 design = "design.json"
 
 [files]
@@ -34,7 +35,9 @@ model = ["model/macros/fakeregfile_32x46.sv"]
 name = "rlcrx_bank"
 lef = "build/rlcrx_bank/abstract/rlcrx_bank.lef"
 gds = "build/rlcrx_bank/final.gds"
-lib = { slow = "build/rlcrx_bank/abstract/rlcrx_bank_slow.lib", fast = "build/rlcrx_bank/abstract/rlcrx_bank_fast.lib" }
+lib.slow = "build/rlcrx_bank/abstract/rlcrx_bank_slow.lib"
+lib.fast = "build/rlcrx_bank/abstract/rlcrx_bank_fast.lib"
+lib.typical = "build/rlcrx_bank/abstract/rlcrx_bank_typical.lib"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
