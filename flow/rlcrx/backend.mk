@@ -88,6 +88,13 @@ $(ROOT)/doc/images/$(TOP)_layout.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/layout_
 	@echo "$(TOP) image of final.def: running, log in $(TOP_BUILD)/logs/image_layout.log"
 	@$(TOP_ENV) DEF_FILE=$< IMAGE_FILE=$@ $(call run_image,$(TOP_FLOW)/layout_image.tcl,$(TOP_BUILD)/logs/image_layout.log)
 
+# Picture of the placed top
+$(TOP)-placed-image: $(ROOT)/doc/images/$(TOP)_placed.png
+$(ROOT)/doc/images/$(TOP)_placed.png: $(TOP_BUILD)/3_4_place.def $(TOP_FLOW)/layout_image.tcl
+	@mkdir -p $(dir $@)
+	@echo "$(TOP) image of 3_4_place.def: running, log in $(TOP_BUILD)/logs/image_placed.log"
+	@$(TOP_ENV) DEF_FILE=$< IMAGE_FILE=$@ $(call run_image,$(TOP_FLOW)/layout_image.tcl,$(TOP_BUILD)/logs/image_placed.log)
+
 # Sign-off timing and layout groups of the top
 # The whole sign-off run is left to make signoff.
 TOP_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics,placement,routing,grid,macros
