@@ -230,24 +230,27 @@ include $(ROOT)/tools/checks.mk
 
 # Continuous integration
 # The README's test command. Sign-off runs each get their own folder, since a
-# run empties its folder first.
+# run empties its folder first. The top's configuration reads the bump feed
+# points of its floorplan, so those are built before any top sign-off run.
 SIGNOFF ?= signoff
 CI_OUT := $(BUILD)/ci
-.PHONY: ci ci-function ci-model-tests ci-bank ci-early
-ci: ci-function ci-model-tests ci-bank ci-early
+.PHONY: ci ci-bank ci-top-inputs ci-function ci-model-tests ci-early
+ci: ci-bank ci-top-inputs ci-function ci-model-tests ci-early
 	@echo "ci: all stages passed"
-
-ci-function:
-	$(SIGNOFF) run signoff/rlcrx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rlcrx-function -j 8
-
-ci-model-tests:
-	$(PYTHON) -m pytest -q tests/test_model.py
 
 ci-bank:
 	$(MAKE) $(BANK)-ci
 	$(MAKE) $(BANK)-equiv
 
-ci-early: ci-bank
-	$(SIGNOFF) run signoff/rlcrx_bank.toml --early $(BANK_BUILD)/3_2_stitch.def --out $(CI_OUT)/rlcrx_bank-early
+ci-top-inputs: ci-bank
 	$(MAKE) $(BANK)-abstract rlcrx-synth rlcrx-bumps
+
+ci-function: ci-top-inputs
+	$(SIGNOFF) run signoff/rlcrx.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rlcrx-function -j 8
+
+ci-model-tests:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+ci-early: ci-top-inputs
+	$(SIGNOFF) run signoff/rlcrx_bank.toml --early $(BANK_BUILD)/3_2_stitch.def --out $(CI_OUT)/rlcrx_bank-early
 	$(SIGNOFF) run signoff/rlcrx.toml --early $(BUILD)/rlcrx/1_synth.v --out $(CI_OUT)/rlcrx-early
