@@ -109,3 +109,14 @@ before the clock tree.
      - n/a
      - top 29 of 30 and 17 of 20, bank 28 of 30 and 18 of 20
      - ``r08_mutants.rst``
+   * - R9
+     - 44b8185
+     - rlcrx
+     - global route (stopped on overflow)
+     - -103.4
+     - -1,880
+     - +5.5
+     - 748 places
+     - 47 in a test route
+     - 67,027 placed, 75,092 after the clock tree
+     - ``r09_top_backend.rst``
