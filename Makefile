@@ -254,3 +254,15 @@ ci-model-tests:
 ci-early: ci-top-inputs
 	$(SIGNOFF) run signoff/rlcrx_bank.toml --early $(BANK_BUILD)/3_2_stitch.def --out $(CI_OUT)/rlcrx_bank-early
 	$(SIGNOFF) run signoff/rlcrx.toml --early $(BUILD)/rlcrx/1_synth.v --out $(CI_OUT)/rlcrx-early
+
+# Sign-off of every level from a clean build, outside CI
+# The bank first, since the top reads its views and its sign-off report; then
+# the project's own checks on the final netlists.
+SIGNOFF_OUT := $(BUILD)/signoff
+.PHONY: signoff
+signoff:
+	$(MAKE) bank
+	$(SIGNOFF) run signoff/rlcrx_bank.toml --out $(SIGNOFF_OUT)/rlcrx_bank -j 4
+	$(MAKE) rlcrx-backend
+	$(SIGNOFF) run signoff/rlcrx.toml --out $(SIGNOFF_OUT)/rlcrx -j 4
+	$(MAKE) xcheck-rtl xcheck-netlist scan-shift flat-timing
