@@ -44,3 +44,21 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout after the first global placement"
+
+# Resets, on their own clocks: half a period of each, as the SDC gives them
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.176]
+
+# Scan shift at 100 MHz: every port at 4 ns of the 10 ns shift clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
