@@ -1,0 +1,92 @@
+Quilcene-RLCRX
+==============
+
+Quilcene-RLCRX is the RLC acknowledged-mode receive reassembly engine of a 5G
+NR handset modem, in ASAP7 at 850 MHz. It takes segment descriptors from four
+MAC lanes, merges each byte range into the SDU it belongs to, posts completed
+SDUs to PDCP out of order, moves the receive window of 32 bearers and builds
+STATUS PDUs for the uplink MAC. Eight hardened reassembly banks
+(`rlcrx_bank`) sit in four mirrored rows on either side of a north-south
+spine in the top (`rlcrx`), with 34 SRAMs, MBIST and full scan.
+
+![Routed reassembly bank, macro column on the west edge and pins on the spine edge](doc/images/rlcrx_bank_layout.png)
+
+**Status: not signed off.** The bank is complete to GDS, and its whole
+sign-off passed every group but mutants (R7), which the testbench has since
+passed at the bank level (R8). The top is placed with its long paths fixed;
+its global route stops on overflow (R9), so the top has no routed layout, GDS
+or sign-off yet. RTL freeze is not declared. The figures below come from the
+runs named in each row, the latest at commit ec50450, and `runs/` has their
+records.
+
+Targets
+-------
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.176 ns | bank: setup +35.6 ps at SS, hold +11.1 ps at FF in func, mbist and shift (sign-off); top: +139.3 ps placed, before the clock tree | R5, R9 |
+| uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes on the bank | R5 |
+| port budgets (MAC 590, PDCP 530, uplink 470, through bus 650, AXI 940 ps) | as the limits state | in the top's SDCs; sign-off not yet run on the top | open |
+| bank utilization | 54% | 54.13% on the routed bank | R5 |
+| channels between banks | at most 12 um | 10.26 um | R2 |
+| bank budgets in all eight placements | hold | not judged: needs the routed top and flat timing | open |
+| flat timing across both levels, every mode | no negative slack | script ready (`make flat-timing`), not run: no routed top | open |
+| setup slack on macro paths, func | at least 60 ps | bank: +110.7 ps into, +369 ps out of the SRAMs (flow's timer, routed; SRAM views are typical only, so estimates) | R5 |
+| SLVT share | at most 32% | bank 2.8% routed; top 18.2% placed | R5, R9 |
+| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.098% VDD, 0.094% VSS; top not run | R7 |
+| same-slot merge loop | two cycles | testbench run `merge` asserts one segment every two cycles per bank | bench |
+| segment in to delivery out | at most 14 cycles | 10 (`FIGURE latency_max_cycles`) | bench |
+| sustained throughput | 4,000 segments per 1,000 cycles | 4,000 | bench |
+| MBIST, every macro | under 3,000 cycles | 2,575 | bench |
+| scan chains | 4 a bank and 4 in the spine, at most 1,500 flops | bank 4 x 1,001, shifted end to end on the routed netlist; spine 1,352 at most, stitched in R9's build | R5, R9 |
+| cells | 20,000 a bank, 17,000 spine (plan) | bank 14,308 synthesized (18,678 placed); spine 27,780 synthesized, 5,405 flops | R5, R9 |
+| testbench, coverage, mutants | every run; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 95.9% of lines, 94.7% of branches; top 29 of 30 and 17 of 20, bank 28 of 30 and 18 of 20 | R8 |
+
+Open and closed
+---------------
+
+Closed: the specification, interface and review table; both Murphi models
+(`make model`); the reference model; the RTL of every unit with its 34 SRAMs
+behind MBIST wrappers; the testbench with twelve passing runs; constraints by
+mode for both levels; the bank flow to GDS with its views, chain and MBIST
+maps; the top flow through placement; CI (`make ci`, about 17 minutes);
+the four-state reset check on the RTL, which passes.
+
+Open, each listed in `signoff/pending` or below:
+
+- The top's routing, GDS and sign-off. The stage scripts are in
+  `flow/rlcrx/backend.mk`; global route stops on 748 overflow places and
+  -103 ps after the clock tree (R9), with the causes and next fixes in that
+  record.
+- Flat timing across both levels, the bank budgets in all eight placements,
+  the scan shift simulation of the top and the four-state check of the final
+  netlists: the scripts exist, the routed top does not.
+- The spine is 27,780 cells against the planned 17,000, inside the limit of
+  34,000: the four-lane RX_Next_Highest tracking and the 512-bit search of the
+  window scanner are the largest parts.
+- RTL freeze is not declared.
+
+Using the repository
+--------------------
+
+The specification is `doc/spec.rst`, the ports and registers are in
+`doc/interface.rst`, and the review findings with the run that covers each are
+in `doc/design_review.rst`. `runs/` keeps the table of runs and a record of
+each run that decided something.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, design and testbench checks, the reference model's tests, the bank flow through global placement with its checks, the bank's equivalence proof, and the early sign-off of both levels |
+| `make bank` | the bank from RTL to GDS, abstract, timing views and the scan and MBIST maps |
+| `make rlcrx-place` | the top through placement, with the bank's views |
+| `make model` | the two Murphi models (outside CI, about seven minutes) |
+| `make xcheck-rtl`, `make scan-shift`, `make flat-timing` | the project's own checks that sign-off does not make |
+| `make signoff` | every level from a clean build to GDS, the sign-off command on each, then the project's own checks; outside CI, and its failures are the next work |
+| `signoff run signoff/NAME.toml` | sign-off of one level (`rlcrx_bank` first, then `rlcrx`) |
+
+The project needs the installed sign-off command `signoff`, which is the
+project's sign-off: only its SIGNOFF PASS counts. Synthesis, layout,
+simulation and equivalence run on the team's tools, whose versions and
+command lines are in `tools/`; OpenROAD, KLayout, Verilator, Python 3 with
+pytest, and rumur for `make model` do the rest. `build/` holds every
+generated file and is never committed.
