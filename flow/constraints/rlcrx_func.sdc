@@ -69,10 +69,17 @@ set_output_delay {*}$outside -max 470 $ul_outputs
 set_output_delay {*}$outside -min 0 $ul_outputs
 
 # reset and test pins, half a period
-set control_inputs [get_ports {rst_n test_mode scan_en mbist_mode scan_in*}]
+set control_inputs [get_ports {rst_n test_mode scan_en mbist_mode}]
 set_input_delay {*}$outside -max 588 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 588 [get_ports scan_out*]
+
+# scan data
+# Give the scan data ports no outside delay here. With scan_en and test_mode
+# held at 0 they reach only unselected scan inputs, and the SoC holds them
+# still. Their timed budget is the tester's, in shift mode.
+set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # axi_clk interfaces
