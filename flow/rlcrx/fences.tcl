@@ -4,6 +4,15 @@ source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(FLOW_DIR)/scripts/floorplan_helpers.tcl
 set block [ord::get_db_block]
 
+# Remove the power grid's keep-outs around the M5 pins
+set keepouts [lmap obstruction [$block getObstructions] {
+  expr {[[[$obstruction getBBox] getTechLayer] getName] eq "M5" ? $obstruction : [continue]}
+}]
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "fences: [llength $keepouts] M5 keep-outs of the power grid removed"
+
 # Find the spine between the bank columns and the channel between rows 1 and 2
 set spine_low 0
 set spine_high [microns [[$block getDieArea] xMax]]

@@ -22,6 +22,23 @@ proc strap_offset {first_centre pitch width} {
 set m9_offset [strap_offset $bump_x0 $mesh_pitch $mesh_width]
 set m8_offset [strap_offset $bump_y0 $mesh_pitch $mesh_width]
 
+# Keep the M5 straps clear of the M5 pins
+# The straps otherwise run to the die edge and short the pins at the south and
+# north edges. The keep-outs are removed again in the fence stage, so that the
+# router can reach the pins.
+set pin_clearance 0.2
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M5"} continue
+      odb::dbObstruction_create $block [$box getTechLayer] \
+        [expr {[$box xMin] - [dbu $pin_clearance]}] [expr {[$box yMin] - [dbu $pin_clearance]}] \
+        [expr {[$box xMax] + [dbu $pin_clearance]}] [expr {[$box yMax] + [dbu $pin_clearance]}]
+    }
+  }
+}
+
 # Build rails on M1 and M2, straps on M5 in the spine and the mesh on M8 and M9
 # The M5 straps stop at the banks, whose own M5 straps the mesh reaches by
 # stacked vias. Vias up to M8 and M9 get wider cut pitches, because the
