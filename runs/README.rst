@@ -120,3 +120,14 @@ before the clock tree.
      - 47 in a test route
      - 67,027 placed, 75,092 after the clock tree
      - ``r09_top_backend.rst``
+   * - R10
+     - b1c007c
+     - rlcrx
+     - global route (stopped on overflow)
+     - +12.1 (run B)
+     - 0
+     - +5.5 (run B, FF)
+     - 1,133 places (run B)
+     - n/a
+     - 79,662 at global route (run B)
+     - ``r10_top_congestion.rst``

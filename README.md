@@ -14,7 +14,7 @@ spine in the top (`rlcrx`), with 34 SRAMs, MBIST and full scan.
 **Status: not signed off.** The bank is complete to GDS, and its whole
 sign-off passed every group but mutants (R7), which the testbench has since
 passed at the bank level (R8). The top is placed with its long paths fixed;
-its global route stops on overflow (R9), so the top has no routed layout, GDS
+its global route stops on overflow (R9, R10), so the top has no routed layout, GDS
 or sign-off yet. RTL freeze is not declared. The figures below come from the
 runs named in each row, the latest at commit ec50450, and `runs/` has their
 records.
@@ -55,9 +55,10 @@ the four-state reset check on the RTL, which passes.
 Open, each listed in `signoff/pending` or below:
 
 - The top's routing, GDS and sign-off. The stage scripts are in
-  `flow/rlcrx/backend.mk`; global route stops on 748 overflow places and
-  -103 ps after the clock tree (R9), with the causes and next fixes in that
-  record.
+  `flow/rlcrx/backend.mk`. Global route stops on overflow: 748 places at
+  -103 ps in R9; with the scan ports fixed, +12.1 ps but 1,133 places in R10,
+  made mostly of repair and clock buffers at the fence edges and channel
+  mouths. The records give the next fixes.
 - Flat timing across both levels, the bank budgets in all eight placements,
   the scan shift simulation of the top and the four-state check of the final
   netlists: the scripts exist, the routed top does not.
