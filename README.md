@@ -49,7 +49,7 @@ Closed: the specification, interface and review table; both Murphi models
 (`make model`); the reference model; the RTL of every unit with its 34 SRAMs
 behind MBIST wrappers; the testbench with twelve passing runs; constraints by
 mode for both levels; the bank flow to GDS with its views, chain and MBIST
-maps; the top flow through placement; CI (`make ci`, about 17 minutes);
+maps; the top flow through placement; CI (`make ci`, about 14 minutes);
 the four-state reset check on the RTL, which passes.
 
 Open, each listed in `signoff/pending` or below:
