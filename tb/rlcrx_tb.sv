@@ -140,6 +140,7 @@ module rlcrx_tb;
   int generated_count = 0;
   longint accepted_total = 0;
   longint accepted_cycle[$];
+  longint lane_accepted[4][$];
   int bank_accepts[8];
   longint bank_last_accept[8];
 
@@ -326,6 +327,7 @@ module rlcrx_tb;
     if (quiet_window()) error($sformatf("lane %0d accepted a descriptor in reset, MBIST or the sweep", lane));
     accepted_total++;
     accepted_cycle.push_back(cycle);
+    lane_accepted[lane].push_back(cycle);
     bank_accepts[bank]++;
     bank_last_accept[bank] = cycle;
     if (tag >= 0) segment_accepted[tag] = cycle;
@@ -1467,6 +1469,50 @@ module rlcrx_tb;
     expect_counter(REG_CNT_CONFLICT, 0, 0, "conflict");
   endtask
 
+  // whole SDUs at bank 0's limit while scans read its bitmap
+  task automatic test_scan_flood();
+    int flood;
+    int bearers[$];
+    int gaps[int];
+    int lost;
+    flood = 128 * loop_scale;
+    watchdog_cycles = int'(cycle) + 4000;
+    write_reg(REG_T_REASSEMBLY, 32'h0000_FFFF);
+    for (int b = 0; b < 32 * loop_scale; b++) if (b != 4) bearers.push_back(b);
+
+    // Queue SN 0 of every bearer first, whose RX_Next scans then read bank 0 all through
+    // the flood, and make each bitmap row return only after 124 SDUs, so that parked
+    // completions stay in the write buffer instead of being replaced.
+    lane_accepted[0].delete();
+    for (int i = 0; i < flood; i++) begin
+      int sn;
+      sn = 512 * ((i / bearers.size()) % 4) + 8 * (i / (4 * bearers.size()));
+      push_sdu(0, bearers[i % bearers.size()], sn, 1, 0);
+    end
+    lanes_drain();
+
+    // count the issue pairs lost once the input FIFO is full
+    for (int k = 13; k < lane_accepted[0].size(); k++) begin
+      int gap;
+      gap = int'(lane_accepted[0][k] - lane_accepted[0][k - 1]);
+      gaps[gap] = gaps.exists(gap) ? gaps[gap] + 1 : 1;
+    end
+    lost = 0;
+    foreach (gaps[g]) if (g > 2) lost += gaps[g] * (g - 2) / 2;
+    $display("scan flood: %0d issue pairs given up to the scanner in %0d SDUs", lost, flood);
+
+    // A scanner request on a full write buffer costs exactly one issue pair, so lane 0 sees
+    // gaps of two cycles and some of four, never a longer one.
+    foreach (gaps[g])
+      if (g > 4) error($sformatf("scan flood: bank 0 gave up %0d issue pairs in a row, %0d times", (g - 2) / 2, gaps[g]));
+    if (lost == 0) error("scan flood: no issue pair given up, so scanner requests waited for the flood to end");
+
+    settle();
+    check_outstanding("scan flood");
+    check_window(bearers[0], 1, 1537);
+    check_window(bearers[bearers.size() - 1], 1, 1537);
+  endtask
+
   // eight bearers, each one SDU at a time in three in-order segments
   task automatic test_inorder();
     int rounds;
@@ -1511,6 +1557,59 @@ module rlcrx_tb;
     check_outstanding("in-order");
     for (int b = 0; b < 8 * loop_scale; b++) check_window(b, rounds, rounds);
     expect_counter(REG_CNT_STATUS, 0, 0, "status");
+  endtask
+
+  // younger entries passing older ones whose bank has no credit
+  task automatic test_younger_pass();
+    int order[4];
+    int next_sn;
+    int errors_before;
+    write_reg(REG_T_REASSEMBLY, 32'h0000_FFFF);
+
+    // hold PDCP until bank 0 stops issuing and lane 0 waits on its credits
+    @(negedge clk);
+    pdcp_hold = 1'b1;
+    for (int k = 0; k < 24 * loop_scale; k++) push_sdu(0, 24, 8 * k, 1, 0);
+    wait_lane_stalled(0);
+
+    // give lanes 1 to 3 an older entry for bank 0 each
+    for (int lane = 1; lane < 4; lane++) push_sdu(lane, 24, 8 * (24 + lane), 1, 0);
+    cycles(8);
+
+    // Each bank's priority moves past the lane it served, so after lane 1 the lanes 3, 2
+    // and 2 stand one, two and three places down the order. Every lane must take two
+    // younger entries in turn past its stalled older one.
+    order = '{1, 3, 2, 2};
+    next_sn = 0;
+    errors_before = errors;
+    for (int bank = 1; bank < 8 * loop_scale; bank++) begin
+      for (int step = 0; step < 4; step++) begin
+        for (int k = 0; k < 2; k++) begin
+          push_sdu(order[step], 25, 8 * next_sn + bank, 1, 0);
+          next_sn = (next_sn + 1) % 8;
+        end
+        cycles(16);
+        if (lane_queue[order[step]].size() != 0)
+          error($sformatf("younger pass: lane %0d holds a younger entry for bank %0d behind one for stalled bank 0",
+                          order[step], bank));
+      end
+    end
+    if (errors == errors_before)
+      $display("younger pass: lanes 1 to 3 reached banks 1 to 7 past their entries for stalled bank 0");
+
+    @(negedge clk);
+    pdcp_hold = 1'b0;
+    settle();
+    check_outstanding("younger pass");
+  endtask
+
+  task automatic wait_lane_stalled(int lane);
+    int quiet;
+    quiet = 0;
+    while (quiet < 40) begin
+      @(negedge clk);
+      quiet = mac_ready[lane] ? 0 : quiet + 1;
+    end
   endtask
 
   task automatic finish_run();
@@ -1575,6 +1674,7 @@ module rlcrx_tb;
     wait (test_ready);
     if (test_name == "merge") begin
       test_merge();
+      test_scan_flood();
       finish_run();
     end
   end
@@ -1590,15 +1690,17 @@ module rlcrx_tb;
                           "status_rescan"};
       "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks", "segments_bounds",
                             "segments_intervals", "segments_gaps"};
-      "reest": names = '{"reest_fifo", "reest_partial", "reest_scan"};
+      "reest": names = '{"reest_fifo", "reest_partial", "reest_scan", "reest_quiet"};
       "bank0": names = '{"bank0_flood", "bank0_buffer", "bank0_holes", "bank0_expiry"};
       "backpressure": names = '{"backpressure_mix"};
       default: names = {};
     endcase
     if (names.size() > 0) begin
       watchdog_cycles = 80000;
-      if (test_name == "inorder") test_inorder();
-      else power_up();
+      if (test_name == "inorder") begin
+        test_inorder();
+        test_younger_pass();
+      end else power_up();
       if (test_name == "backpressure") begin
         lane_gap_pct = 30;
         pdcp_stall_pct = 40;
