@@ -50,7 +50,7 @@ define bank_step
   echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BANK_BUILD)/logs/runtime.txt
 endef
 
-.PHONY: $(BANK)-synth $(BANK)-floorplan $(BANK)-scan $(BANK)-pdn $(BANK)-gpl $(BANK)-stitch \
+.PHONY: $(BANK)-spef $(BANK)-synth $(BANK)-floorplan $(BANK)-scan $(BANK)-pdn $(BANK)-gpl $(BANK)-stitch \
   $(BANK)-place $(BANK)-cts $(BANK)-grt $(BANK)-route $(BANK)-final $(BANK)-gds $(BANK)-maps \
   $(BANK)-images $(BANK)-views $(BANK)-abstract $(BANK)-signoff-timing $(BANK)-signoff \
   $(BANK)-ci $(BANK)-equiv $(BANK)-check-layout $(BANK)-check-final $(BANK)-clean
@@ -183,6 +183,13 @@ $(BANK_BUILD)/abstract/$(BANK).lef: $(BANK_STAMPS)/abstract
 	$(call bank_step,7_abstract_typical,$(ROOT)/flow/scripts/abstract.tcl,$(BANK_BUILD)/final.odb,CORNER=typical)
 $(BANK_BUILD)/abstract/$(BANK)_slow.lib $(BANK_BUILD)/abstract/$(BANK)_fast.lib $(BANK_BUILD)/abstract/$(BANK)_typical.lib: $(BANK_BUILD)/abstract/$(BANK).lef
 
+# Extracted parasitics of the routed bank for flat timing
+$(BANK)-spef: $(BANK_BUILD)/final.spef
+$(BANK_STAMPS)/spef: $(BANK_BUILD)/final.odb FORCE
+	$(call content_stamp,$< $(BANK_SETUP) $(ROOT)/flow/scripts/write_spef.tcl,$(LAYOUT_VERSION))
+$(BANK_BUILD)/final.spef: $(BANK_STAMPS)/spef
+	$(call bank_step,7_spef,$(ROOT)/flow/scripts/write_spef.tcl,$(BANK_BUILD)/final.odb)
+
 # Sign-off of the bank
 # The timing groups alone run between layouts; the whole run takes minutes.
 BANK_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions,corners,parasitics
@@ -265,4 +272,5 @@ signoff:
 	$(SIGNOFF) run signoff/rlcrx_bank.toml --out $(SIGNOFF_OUT)/rlcrx_bank -j 4
 	$(MAKE) rlcrx-backend
 	$(SIGNOFF) run signoff/rlcrx.toml --out $(SIGNOFF_OUT)/rlcrx -j 4
+	$(MAKE) $(BANK)-spef $(TOP)-spef
 	$(MAKE) xcheck-rtl xcheck-netlist scan-shift flat-timing

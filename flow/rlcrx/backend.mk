@@ -8,7 +8,7 @@ TOP_CORNERS := slow fast
 TOP_BANK_GDS ?= $(BANK_BUILD)/final.gds
 TOP_BANK_MBIST_MAP ?= $(BANK_BUILD)/mbist_map.txt
 
-.PHONY: $(TOP)-stitch $(TOP)-cts $(TOP)-grt $(TOP)-route $(TOP)-final $(TOP)-gds $(TOP)-maps \
+.PHONY: $(TOP)-spef $(TOP)-stitch $(TOP)-cts $(TOP)-grt $(TOP)-route $(TOP)-final $(TOP)-gds $(TOP)-maps \
   $(TOP)-images $(TOP)-backend $(TOP)-signoff-timing
 $(TOP)-stitch: $(TOP_BUILD)/4_1_stitch.odb
 $(TOP)-cts: $(TOP_BUILD)/4_2_cts.odb
@@ -16,6 +16,7 @@ $(TOP)-grt: $(TOP_BUILD)/5_1_grt.odb
 $(TOP)-route: $(TOP_BUILD)/5_2_route.odb
 $(TOP)-final: $(TOP_BUILD)/final.odb
 $(TOP)-gds: $(TOP_BUILD)/final.gds
+$(TOP)-spef: $(TOP_BUILD)/final.spef
 $(TOP)-maps: $(TOP_BUILD)/scan_chains.map $(TOP_BUILD)/mbist_map.txt
 $(TOP)-images: $(ROOT)/doc/images/$(TOP)_layout.png
 $(TOP)-backend: $(TOP)-gds $(TOP)-maps $(TOP)-images
@@ -64,6 +65,12 @@ $(TOP_BUILD)/final.odb: private export CORNERS := $(TOP_CORNERS)
 $(TOP_BUILD)/final.odb: $(T)/final
 	$(call top_step,6_final,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/5_2_route.odb)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
+
+# Extracted parasitics for flat timing
+$(T)/spef: $(TOP_BUILD)/final.odb FORCE
+	$(call content_stamp,$< $(TOP_SETUP) $(ROOT)/flow/scripts/write_spef.tcl,$(LAYOUT_VERSION))
+$(TOP_BUILD)/final.spef: $(T)/spef
+	$(call top_step,7_spef,$(ROOT)/flow/scripts/write_spef.tcl,$(TOP_BUILD)/final.odb)
 
 # GDS: the final DEF streamed with the cells' layouts and the bank's own GDS
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_BANK_GDS) $(TOP_BANK_VIEWS) $(TOP_FLOW)/stream_gds.py
