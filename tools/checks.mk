@@ -104,8 +104,8 @@ scan-shift:
 # which hides shift-mode hold paths.
 FLAT_TIMER ?= laypnr -threads $(CHECK_THREADS) -no_splash -exit
 FLAT_TOP ?= rlcrx
-FLAT_TOP_SPEF ?= $(BUILD)/rlcrx/final_{corner}.spef
-FLAT_BANK_SPEF ?= $(BUILD)/rlcrx_bank/final_{corner}.spef
+FLAT_TOP_SPEF ?= $(BUILD)/rlcrx/final.spef
+FLAT_BANK_SPEF ?= $(BUILD)/rlcrx_bank/final.spef
 FLAT_SDC ?= $(ROOT)/flow/constraints/rlcrx_{mode}.sdc
 FLAT_MODES ?= func mbist shift
 FLAT_CORNERS ?= slow fast
