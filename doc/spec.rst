@@ -303,11 +303,11 @@ Scan is full, with clock gates that take ``test_mode`` on their test enable. Eac
 Floorplan and clocking
 ----------------------
 
-The die is a tall strip, sized under Cells and area. The banks sit in four rows with one mirrored pair per row, west and east of a north-south spine 70 µm wide, with a narrow channel between rows. Bank b sits in row b/2 (row 0 south), west for even b and east for odd b. West banks are placed R0 and east banks MY, so the two banks of a row present each pin at the same height.
+The die is a tall strip, sized under Cells and area. The banks sit in four rows with one mirrored pair per row, west and east of a north-south spine 80 µm wide, with a narrow channel between rows. Bank b sits in row b/2 (row 0 south), west for even b and east for odd b. West banks are placed R0 and east banks MY, so the two banks of a row present each pin at the same height.
 
 Inside a bank the four macros stand in one column against the outer edge with their pins toward the spine. From north to south they are tag, intervals high, intervals low and bitmap. The merge logic lies beside the interval macros, and every bank port is on the spine edge.
 
-The spine runs south to north in the order of the data, and its registers are fenced to three areas of the spine's width. Other cells, and the buffers of later repairs, can be placed anywhere.
+The spine runs south to north in the order of the data, and its registers are fenced to three areas of the spine's width for global placement. The fences are then taken away, so that the buffers of later repairs stand where their nets run. Cells are kept out of the channels beside the banks, which carry the west ports' wires.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +362,7 @@ The bank is under its budget, so ``INTERVALS`` stays at 8, the largest value acc
 
 The bank core is sized from the synthesized cell area with scan flops (2,504 µm²), grown by 16% to 2,905 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,905 + 4,213) / 0.54 = 13,181 µm², a core of 50.76 µm by 259.74 µm, and with 1.08 µm margins a die of 52.92 µm by 261.9 µm. The routed bank lands at 54.13%.
 
-Two bank columns and the spine give a width of 2 × 52.92 + 70.04 = 175.88 µm, the spine being snapped to the site width. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 175.88 µm by 1,078.38 µm.
+Two bank columns and the spine give a width of 2 × 52.92 + 80.03 = 185.87 µm, the spine being snapped to the site width. About 2,900 nets cross the middle of the spine, where the scanner's own wiring also lies, and at 70 µm the global routes overflowed there. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 185.87 µm by 1,078.38 µm.
 
 Flops
 ~~~~~

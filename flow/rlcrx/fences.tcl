@@ -87,6 +87,21 @@ foreach {name patterns} $fences {
   puts [format "fences: %s holds %d cells in %.1f %.1f %.1f %.1f" $name $count $x0 $y0 $x1 $y1]
 }
 
+# Keep cells out of the channels between the banks of a column
+# Every west port enters through the channel between rows 1 and 2, and buffers
+# placed in that channel overflowed global routes at its mouth. The spine has
+# room for them. The blockages are soft, since the channels' taps stand under
+# them.
+set blocked 0
+foreach {lower upper} {u_bank0 u_bank2 u_bank2 u_bank4 u_bank4 u_bank6 u_bank1 u_bank3 u_bank3 u_bank5 u_bank5 u_bank7} {
+  set low_box [[$block findInst $lower] getBBox]
+  set high_box [[$block findInst $upper] getBBox]
+  set blockage [odb::dbBlockage_create $block [$low_box xMin] [$low_box yMax] [$low_box xMax] [$high_box yMin]]
+  $blockage setSoft
+  incr blocked
+}
+puts "fences: $blocked channels beside the spine blocked to placement"
+
 # Stop if a chosen cell belongs to no fence
 if {[dict size $free]} {
   error "fences: [dict size $free] cells in no fence, such as [lrange [dict keys $free] 0 9]"

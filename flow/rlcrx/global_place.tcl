@@ -7,7 +7,19 @@ source $::env(LEVEL_DIR)/estimates.tcl
 buffer_ports -inputs -outputs
 
 # Place for wire length and timing
-global_placement -timing_driven -routability_driven -density $place_density
+# The fences hold the units to their ends of the spine. Cells outside a fence
+# cannot enter it, so buffers that the placement's own repair adds pile up at
+# the fence edges, where the global routes then overflowed. This placement
+# keeps the netlist, and the fences are taken away once it ends, so that later
+# repairs put their buffers where their nets run.
+global_placement -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow 0
+set block [ord::get_db_block]
+set regions [$block getRegions]
+foreach region $regions {
+  odb::dbRegion_destroy $region
+}
+puts "gpl: [llength $regions] fences taken away"
 
 # Report and save
 estimate_parasitics -placement

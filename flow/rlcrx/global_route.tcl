@@ -8,30 +8,48 @@ source $::env(LEVEL_DIR)/backend_procs.tcl
 
 # Count the overflow places of the last congestion report
 # The router ends with overflow left and only reports it, so the stage
-# counts it itself.
+# counts it itself. It writes no report once no overflow is left, so each
+# route starts without one.
 proc overflow_count {} {
-  set file [open $::env(REPORT_DIR)/5_1_grt.congestion.rpt]
-  set count [llength [lsearch -all [split [read $file] \n] {violation type*}]]
-  close $file
+  set report $::env(REPORT_DIR)/5_1_grt.congestion.rpt
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set count [llength [lsearch -all [split [read $file] \n] {violation type*}]]
+    close $file
+  }
   puts "grt: $count places of overflow"
   return $count
 }
+proc route_all {} {
+  file delete -force $::env(REPORT_DIR)/5_1_grt.congestion.rpt
+  global_route -congestion_report_file $::env(REPORT_DIR)/5_1_grt.congestion.rpt -congestion_iterations 100 -verbose
+  return [overflow_count]
+}
 
 # Route globally on M2 to M7
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
-global_route -congestion_report_file $::env(REPORT_DIR)/5_1_grt.congestion.rpt -verbose
-overflow_count
+dict for {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+route_all
 
 # Time the global routes
 estimate_parasitics -global_routing
 report_mode_slacks 5_1_grt_before_repair
 
 # Repair what the routes cost
+file delete -force $::env(REPORT_DIR)/5_1_grt.congestion.rpt
 global_route -start_incremental
 repair_modes
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/5_1_grt.congestion.rpt
+
+# Route every net again if the repaired nets overflowed
+# The incremental route moves only the nets that the repair touched.
+if {[overflow_count]} {
+  route_all
+}
 
 # Report, and stop on overflow or unless timing is close enough for
 # detailed routing

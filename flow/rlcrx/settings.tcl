@@ -24,7 +24,9 @@ set spine_units {lane_in seg_xbar win_scan status_build dlv_arb thru_pipe axi_sl
 # Floorplan
 # The die is four rows of two banks with the spine between the columns. West
 # banks stand R0 and east banks MY, so both banks of a row face the spine.
-set spine_width 70.0
+# At 70 um the vertical global routes overflowed across the middle of the
+# spine, where about 2,900 nets pass and the scanner's own wiring lies.
+set spine_width 80.0
 set channel_height 12.0
 set macro_halo 2.16
 set regfile_gap 2.16
