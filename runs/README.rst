@@ -131,3 +131,25 @@ before the clock tree.
      - n/a
      - 79,662 at global route (run B)
      - ``r10_top_congestion.rst``
+   * - R11
+     - ea490a9
+     - rlcrx
+     - global route (stopped on overflow)
+     - +21.6
+     - 0
+     - +14.0 (FF)
+     - 1 place, one track over
+     - n/a
+     - 80,159 at global route, SLVT 31.0%
+     - ``r11_top_congestion.rst``
+   * - R12
+     - 4bed4d9, 7e34e47
+     - both
+     - whole sign-off of the bank, mutants
+     - +35.6 (bank)
+     - 0
+     - +11.1 (bank)
+     - n/a
+     - 0 router, 0 deck
+     - bank SIGNOFF PASS; mutants top 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20
+     - ``r12_bank_signoff_mutants.rst``
