@@ -517,7 +517,7 @@ Bank partition ports
    * - ``gap_rsp_valid``, ``gap_rsp_last``, ``gap_rsp_count``, ``gap_rsp_data``
      - out
      - 1, 1, 3, 128
-     - One to three beats of up to four {SOend, SOstart} pairs in ascending order, the count of valid pairs, and the last beat marked
+     - One to three beats of up to four {SOend, SOstart} pairs in ascending order, the count of valid pairs, and the last beat marked. Count and data are zero between beats.
    * - ``hole_valid``, ``hole_bearer``, ``hole_sn``, ``hole_flag``
      - out
      - 1, 5, 12, 1

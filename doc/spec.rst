@@ -258,7 +258,7 @@ A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1
 
 t-StatusProhibit is kept in ``win_scan``'s register files with t-Reassembly and starts when the header beat is accepted. While it runs, triggers are merged into one report, which goes out at the bearer's first visit after the expiry at which the builder is free.
 
-``status_build`` samples ``ul_budget``, RX_Next and RX_Highest_Status when a report starts, and walks the bitmap from RX_Next up to RX_Highest_Status with the scanner's read engine. Every SN below the bearer's current RX_Next reads as received, because its block may have been cleared while ``ul_ready`` held the walk. For each missing SN the builder asks the owning bank for its gaps.
+``status_build`` samples ``ul_budget``, RX_Next and RX_Highest_Status when a report starts, and walks the bitmap from RX_Next up to RX_Highest_Status with the scanner's read engine. Every SN below the bearer's current RX_Next reads as received, because its block may have been cleared while ``ul_ready`` held the walk. For each missing SN the builder asks the owning bank for its gaps. A bank drives zero on its gap count and data between beats, so the spine merges the eight 128-bit gap buses with OR gates that the placement can set row by row, and one bus, not eight, runs along most of the spine.
 
 A block query returns the first missing SN at or above the walk position, and the scanner then searches the same rows again for the first received SN above it, which ends the run of missing SNs unless the block ends first. The builder makes a gap read for each SN of that run without another block query, until it stages a NACK beat. ``ul_ready`` can hold the walk at that point, so the bitmap is read afresh afterwards. A long run of wholly missing SNs thus costs one block read for each block and each NACK entry it spans, and one gap read per SN, which takes one issue pair in the owning bank.
 

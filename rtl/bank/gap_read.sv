@@ -162,12 +162,17 @@ module gap_read
     end
   end
 
+  // Drive zero between beats, so that the spine can merge the eight banks'
+  // buses with OR gates along the spine.
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       gap_rsp_count <= (beat_total > 4'd4) ? 3'd4 : beat_total[2:0];
       for (int i = 0; i < 4; i++) begin
         gap_rsp_data[32*i +: 32] <= (4'(i) < beat_total) ? beat_gaps[i] : 32'd0;
       end
+    end else begin
+      gap_rsp_count <= 3'd0;
+      gap_rsp_data <= '0;
     end
   end
 

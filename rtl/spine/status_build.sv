@@ -113,6 +113,9 @@ module status_build
   // Gap responses
 
   // select the bank asked, at most one answers
+  // Banks drive zero count and data between beats, so those are merged with
+  // OR alone. Without a select the merge can be placed row by row, and only
+  // one 128-bit bus runs the length of the spine.
   logic                sel_valid;
   logic                sel_last;
   logic [2:0]          sel_count;
@@ -127,11 +130,23 @@ module status_build
       if (gap_req_sn[2:0] == 3'(k)) begin
         sel_valid = sel_valid | gap_rsp_valid[k];
         sel_last = sel_last | gap_rsp_last[k];
-        sel_count = sel_count | gap_rsp_count[k];
-        sel_data = sel_data | gap_rsp_data[k];
       end
+      sel_count = sel_count | gap_rsp_count[k];
+      sel_data = sel_data | gap_rsp_data[k];
     end
   end
+
+  // checks
+  logic [BANKS-1:0] gap_live;
+
+  always_comb begin
+    for (int k = 0; k < BANKS; k++) begin
+      gap_live[k] = (gap_rsp_data[k] != '0) || (gap_rsp_count[k] != '0);
+    end
+  end
+
+  gap_one_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(gap_rsp_valid) && ((gap_live & ~gap_rsp_valid) == '0));
 
   // Capture the wanted beat only. The response cannot be held back, so a beat
   // beyond the first four gaps is fetched by asking for the SN again.
