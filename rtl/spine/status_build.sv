@@ -136,7 +136,16 @@ module status_build
     end
   end
 
+  // Capture the wanted beat only. The response cannot be held back, so a beat
+  // beyond the first four gaps is fetched by asking for the SN again.
+  logic gap_take;
+  logic gap_clk;
+
+  assign gap_take = sel_valid & (gap_beat == gap_target) & (state == BUILD_GAP_WAIT);
+
   // checks
+  // Judge the merge where a beat is taken. Before the core reset has passed,
+  // a gate-level bank may start with any value on its bus.
   logic [BANKS-1:0] gap_live;
 
   always_comb begin
@@ -146,14 +155,7 @@ module status_build
   end
 
   gap_one_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(gap_rsp_valid) && ((gap_live & ~gap_rsp_valid) == '0));
-
-  // Capture the wanted beat only. The response cannot be held back, so a beat
-  // beyond the first four gaps is fetched by asking for the SN again.
-  logic gap_take;
-  logic gap_clk;
-
-  assign gap_take = sel_valid & (gap_beat == gap_target) & (state == BUILD_GAP_WAIT);
+    gap_take |-> $onehot(gap_rsp_valid) && ((gap_live & ~gap_rsp_valid) == '0));
 
   clk_gate u_gap_gate (
     .clk         (clk),
