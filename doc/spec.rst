@@ -349,20 +349,20 @@ The budget is 20,000 cells a bank and 17,000 in the spine, 177,000 in all, and 5
      - Cells
      - Flops
    * - ``rlcrx_bank`` (``INTERVALS`` = 8)
-     - 14,308
+     - 14,173
      - 4,004
    * - spine
-     - 27,780
+     - 27,556
      - 5,405
    * - ``rlcrx``, eight banks and the spine
-     - 142,244
+     - 140,940
      - 37,437
 
 The bank is under its budget, so ``INTERVALS`` stays at 8, the largest value accepted. The spine is over its budget, mostly in ``win_scan``, which compares and raises RX_Next_Highest of 32 bearers for four lanes at once and searches 512 bits for a scan. Its flops stay under the limit, so the excess costs area but no scan chain, and the total stays within budget.
 
-The bank core is sized from the synthesized cell area with scan flops (2,504 µm²), grown by 16% to 2,905 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,905 + 4,213) / 0.54 = 13,181 µm², a core of 50.76 µm by 259.74 µm, and with 1.08 µm margins a die of 52.92 µm by 261.9 µm. The routed bank lands at 54.13%.
+The bank core is sized from the synthesized cell area with scan flops (2,488 µm²), grown by 16% to 2,886 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,886 + 4,213) / 0.54 = 13,146 µm², a core of 50.652 µm by 259.74 µm, and with 1.08 µm margins a die of 52.812 µm by 261.9 µm. The routed bank lands at 54.27%.
 
-Two bank columns and the spine give a width of 2 × 52.92 + 80.03 = 185.87 µm, the spine being snapped to the site width. About 2,900 nets cross the middle of the spine, where the scanner's own wiring also lies, and at 70 µm the global routes overflowed there. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 185.87 µm by 1,078.38 µm.
+Two bank columns and the spine give a width of 2 × 52.812 + 80.028 = 185.652 µm, the spine being snapped to the site width. About 2,900 nets cross the middle of the spine, where the scanner's own wiring also lies, and at 70 µm the global routes overflowed there. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 185.652 µm by 1,078.38 µm.
 
 Flops
 ~~~~~

@@ -153,3 +153,14 @@ before the clock tree.
      - 0 router, 0 deck
      - bank SIGNOFF PASS; mutants top 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20
      - ``r12_bank_signoff_mutants.rst``
+   * - R13
+     - 030f94a, 2dd85d7
+     - both
+     - global route of the top (stopped on overflow); whole sign-off of the bank
+     - +25.9 (top)
+     - 0
+     - +10.8 (top, FF, shift)
+     - 1 place, one track over
+     - n/a
+     - spine 27,556 synthesized, 78,307 at global route, SLVT 26.7%
+     - ``r13_gap_bus.rst``

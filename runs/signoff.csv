@@ -2,15 +2,15 @@ name,figure,value
 rlcrx_bank,bench_latency_max_cycles,10
 rlcrx_bank,bench_mbist_cycles,2575
 rlcrx_bank,bench_segments_per_kcycle,4000
-rlcrx_bank,cell_area_um2,2922.74
-rlcrx_bank,core_area_um2,8275.32
-rlcrx_bank,die_area_um2,13859.7
+rlcrx_bank,cell_area_um2,2926
+rlcrx_bank,core_area_um2,8247.26
+rlcrx_bank,die_area_um2,13831.5
 rlcrx_bank,excepted_endpoints,0
 rlcrx_bank,exceptions,9
-rlcrx_bank,hold_slack_ns,0.01112
+rlcrx_bank,hold_slack_ns,0.006517
 rlcrx_bank,period_ns,1.176
-rlcrx_bank,power_mw,26.5477
-rlcrx_bank,setup_slack_ns,0.035638
-rlcrx_bank,synth_cells,14308
+rlcrx_bank,power_mw,26.5281
+rlcrx_bank,setup_slack_ns,0.029511
+rlcrx_bank,synth_cells,14173
 rlcrx_bank,timed_endpoints,26322
-rlcrx_bank,wire_length_um,140892
+rlcrx_bank,wire_length_um,141173
