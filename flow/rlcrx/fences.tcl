@@ -66,6 +66,38 @@ foreach inst [$block getInsts] {
     dict set chosen $path $inst
   }
 }
+
+# Leave the merge of the banks' gap buses out of the north fence
+# Banks drive zero between beats, so the OR gates that merge their buses can
+# stand along the spine, and one bus runs north instead of eight.
+proc merge_cone {net cone_name} {
+  upvar $cone_name cone
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [dict exists $cone [$inst getName]]} continue
+    dict set cone [$inst getName] $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        merge_cone [$output getNet] cone
+      }
+    }
+  }
+}
+set merge {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rlcrx_bank"} continue
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^gap_rsp_(data|count)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      merge_cone [$iterm getNet] merge
+    }
+  }
+}
+dict for {name inst} $merge {
+  dict unset chosen $name
+}
+puts "fences: [dict size $merge] cells of the gap-bus merge left free"
 set free $chosen
 foreach {name patterns} $fences {
   set region [odb::dbRegion_create $block $name]
