@@ -164,3 +164,14 @@ before the clock tree.
      - n/a
      - spine 27,556 synthesized, 78,307 at global route, SLVT 26.7%
      - ``r13_gap_bus.rst``
+   * - R14
+     - be8b61a
+     - rlcrx
+     - global route (stopped on overflow)
+     - +40.3
+     - 0
+     - +7.6 (FF, shift)
+     - 2 places, one track over
+     - n/a
+     - 73,190 at global route, SLVT 29.2%
+     - ``r14_gap_merge_placement.rst``
