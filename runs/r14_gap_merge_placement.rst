@@ -75,7 +75,17 @@ Trials from this state, none kept:
    * - the same, with the through bus too (5,868 nets)
      - 15 places
      - the layer change adds vias at every buffer
+   * - the banks' 64 scan data ports moved to the west channels of their half (rows 0 and 1, rows 2 and 3)
+     - 2 places, setup -58.7 ps
+     - (59.3, 508.4) and (102.6, 548.3)
+   * - the same, with the register files 20 um from the channel
+     - 1 place, setup +19.9 ps, hold +4.0 ps
+     - (124.3, 543.2), an edge of 14 tracks at the east channel's mouth
 
-Moving the register files off the channel cleared the place beside them; the
-mouth of the west channel, where 185 ports turn into the spine beside the
-low-capacity strap column, is what remains.
+Moving the register files off the channel cleared the place beside them, and
+moving the scan ports thinned the west mouth, but each time the last wire
+landed on another edge where a strap column meets a channel: the edges with
+a mesh via stack hold 14 to 20 tracks against 29 around them. The next step
+is to keep the mesh's via stacks and the rail vias out of the strap columns
+at the channel mouths, checked against the top's IR budget, or to give the
+spine's middle more than one track of slack by moving wires out of it.
