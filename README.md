@@ -38,7 +38,7 @@ Targets
 | segment in to delivery out | at most 14 cycles | 10 (`FIGURE latency_max_cycles`) | bench |
 | sustained throughput | 4,000 segments per 1,000 cycles | 4,000 | bench |
 | MBIST, every macro | under 3,000 cycles | 2,575 | bench |
-| scan chains | 4 a bank and 4 in the spine, at most 1,500 flops | bank 4 x 1,001, shifted end to end on the routed netlist; spine 1,352 at most, stitched in R9's build | R5, R9 |
+| scan chains | 4 a bank and 4 in the spine, at most 1,500 flops | bank 4 x 1,001, shifted end to end on the routed netlist; spine 1,352 at most with lockup latches where a chain passes from clk to axi_clk, stitched in R14's build | R5, R14 |
 | cells | 20,000 a bank, 17,000 spine (plan) | bank 14,173 synthesized; spine 27,556 synthesized, 5,405 flops, 73,190 at global route with taps and buffers | R13, R14 |
 | testbench, coverage, mutants | every run; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 95.9% of lines, 94.7% of branches (R8); top 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 (sign-off) | R8, R12, R13 |
 
@@ -49,7 +49,7 @@ Closed: the specification, interface and review table; both Murphi models
 (`make model`); the reference model; the RTL of every unit with its 34 SRAMs
 behind MBIST wrappers; the testbench with twelve passing runs; constraints by
 mode for both levels; the bank flow to GDS with its views, chain and MBIST
-maps, and its whole sign-off (R12); the top flow through the clock tree and
+maps, and its whole sign-off (R12, R13); the top flow through the clock tree and
 global route; CI (`make ci`, about 14 minutes); the four-state reset check
 on the RTL, which passes.
 
@@ -71,7 +71,7 @@ Open, each listed in `signoff/pending` or below:
 - Three mutants survive, each explained in R12 (one equivalent, one
   unreachable from the ports, one needing a memory fault that the macro
   models cannot inject).
-- The spine is 27,780 cells against the planned 17,000, inside the limit of
+- The spine is 27,556 cells against the planned 17,000, inside the limit of
   34,000: the four-lane RX_Next_Highest tracking and the 512-bit search of the
   window scanner are the largest parts.
 - RTL freeze is not declared: the top is not routed, and its routing may
