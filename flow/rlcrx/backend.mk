@@ -3,17 +3,21 @@
 TOP_BACKEND_SETUP := $(TOP_SETUP) $(TOP_ESTIMATES) $(TOP_FLOW)/backend_settings.tcl $(TOP_FLOW)/backend_procs.tcl
 TOP_MODE_SDCS := $(TOP_SDC) $(subst _func,_mbist,$(TOP_SDC)) $(subst _func,_shift,$(TOP_SDC))
 TOP_CORNERS := slow fast
+# Detailed routing and the repair after it run on eight threads, so that
+# their results repeat whatever THREADS the other stages get.
+TOP_ROUTE_THREADS := 8
 
 # The bank's hand-off files
 TOP_BANK_GDS ?= $(BANK_BUILD)/final.gds
 TOP_BANK_MBIST_MAP ?= $(BANK_BUILD)/mbist_map.txt
 
-.PHONY: $(TOP)-spef $(TOP)-stitch $(TOP)-cts $(TOP)-grt $(TOP)-route $(TOP)-final $(TOP)-gds $(TOP)-maps \
+.PHONY: $(TOP)-spef $(TOP)-stitch $(TOP)-cts $(TOP)-grt $(TOP)-route $(TOP)-eco $(TOP)-final $(TOP)-gds $(TOP)-maps \
   $(TOP)-images $(TOP)-backend $(TOP)-signoff-timing
 $(TOP)-stitch: $(TOP_BUILD)/4_1_stitch.odb
 $(TOP)-cts: $(TOP_BUILD)/4_2_cts.odb
 $(TOP)-grt: $(TOP_BUILD)/5_1_grt.odb
 $(TOP)-route: $(TOP_BUILD)/5_2_route.odb
+$(TOP)-eco: $(TOP_BUILD)/5_3_eco.odb
 $(TOP)-final: $(TOP_BUILD)/final.odb
 $(TOP)-gds: $(TOP_BUILD)/final.gds
 $(TOP)-spef: $(TOP_BUILD)/final.spef
@@ -55,15 +59,25 @@ $(T)/route: $(TOP_BUILD)/5_1_grt.odb FORCE
 	$(call content_stamp,$< $(TOP_BUILD)/5_1_grt.guide $(TOP_BACKEND_SETUP) $(TOP_FLOW)/detail_route.tcl $(TOP_MODE_SDCS),$(LAYOUT_VERSION))
 $(TOP_BUILD)/5_2_route.odb: private export CORNERS := $(TOP_CORNERS)
 $(TOP_BUILD)/5_2_route.odb: private TOP_STAGE_LIMIT := 3600
+$(TOP_BUILD)/5_2_route.odb: private THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_BUILD)/5_2_route.odb: $(T)/route
 	$(call top_step,5_2_route,$(TOP_FLOW)/detail_route.tcl,$(TOP_BUILD)/5_1_grt.odb)
 
+# Repair of the misses on extracted wires, on the routed database
+$(T)/eco: $(TOP_BUILD)/5_2_route.odb FORCE
+	$(call content_stamp,$< $(TOP_BACKEND_SETUP) $(TOP_FLOW)/eco.tcl $(TOP_MODE_SDCS),$(LAYOUT_VERSION))
+$(TOP_BUILD)/5_3_eco.odb: private export CORNERS := $(TOP_CORNERS)
+$(TOP_BUILD)/5_3_eco.odb: private TOP_STAGE_LIMIT := 3600
+$(TOP_BUILD)/5_3_eco.odb: private THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_BUILD)/5_3_eco.odb: $(T)/eco
+	$(call top_step,5_3_eco,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/5_2_route.odb)
+
 # Fill, final database, DEF and netlist, then timing on extracted wires
-$(T)/final: $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/scan_chains.map FORCE
+$(T)/final: $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/scan_chains.map FORCE
 	$(call content_stamp,$(filter-out FORCE,$^) $(TOP_BACKEND_SETUP) $(TOP_FLOW)/final.tcl $(TOP_MODE_SDCS),$(LAYOUT_VERSION))
 $(TOP_BUILD)/final.odb: private export CORNERS := $(TOP_CORNERS)
 $(TOP_BUILD)/final.odb: $(T)/final
-	$(call top_step,6_final,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/5_2_route.odb)
+	$(call top_step,6_final,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/5_3_eco.odb)
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v: $(TOP_BUILD)/final.odb
 
 # Extracted parasitics for flat timing

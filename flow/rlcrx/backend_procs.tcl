@@ -19,7 +19,7 @@ proc regfile_clock_pins {} {
 # register files' clock pins carry more hold uncertainty during the repair
 # only, because their typical view is derated and its hold is a guess.
 proc repair_modes {} {
-  global setup_margin hold_margin macro_hold_margin hold_uncertainty
+  global setup_margin hold_margin macro_hold_margin hold_uncertainty repair_hold_margin
   set func $::env(SDC_FILE)
   set mbist [string map {_func.sdc _mbist.sdc} $func]
   set shift [string map {_func.sdc _shift.sdc} $func]
@@ -36,12 +36,19 @@ proc repair_modes {} {
   # Shift mode has ten times the period, so hold repair there sees no setup
   # limit and padded functional paths into the register files by 400 ps.
   # The functional modes go first, and setup is repaired again after shift.
+  # The margins are held as clock uncertainty, and the repair's own margin
+  # stays just under zero: from zero up, the repair also pads every endpoint
+  # that meets hold narrowly against coupling, which no limit asks for, and
+  # at global route that padding took about 4,000 buffers into the spine's
+  # crowded middle.
   foreach sdc [list $func $mbist $shift] {
     read_sdc $sdc
     puts "repair: hold in [file tail $sdc]"
-    set_clock_uncertainty -hold [expr {$hold_uncertainty + $macro_hold_margin}] $regfile_clocks
-    repair_timing -hold -hold_margin $hold_margin
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin}] [all_clocks]
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $hold_margin + $macro_hold_margin}] $regfile_clocks
+    repair_timing -hold -hold_margin $repair_hold_margin
     unset_clock_uncertainty -hold $regfile_clocks
+    set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
   }
   foreach sdc [list $mbist $func] {
     read_sdc $sdc

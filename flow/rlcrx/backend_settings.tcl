@@ -40,10 +40,12 @@ set bank_clock_step 15.0
 # Timing repair after the tree
 # The bank paths of the spine cross up to 1,000 um, so the hold margin is the
 # bank's, and the register files, which have a typical view only, get more on
-# their clock pins during repair.
+# their clock pins during repair. The repair's own margin stays just under
+# zero, which turns off its padding of endpoints that meet hold narrowly.
 set hold_uncertainty 8
 set hold_margin 6
 set macro_hold_margin 20
+set repair_hold_margin -0.1
 set setup_margin 10
 
 # Routing
@@ -54,6 +56,15 @@ set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_setup_floor -25
 set route_hold_floor -5
 set route_time_limit 2400
+
+# Repair of the routed design
+# A mode is repaired when its setup or hold slack on extracted wires is below
+# these floors, and the repair aims at the margins above them.
+set eco_setup_floor 0.0
+set eco_hold_floor 0.0
+set eco_setup_margin 5.0
+set eco_hold_margin 3.0
+set eco_rounds 3
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -98,6 +98,42 @@ dict for {name inst} $merge {
   dict unset chosen $name
 }
 puts "fences: [dict size $merge] cells of the gap-bus merge left free"
+
+# Fence the crossbar's selection logic with its lane registers
+# Left free, the logic between the lane registers in the middle fence and the
+# bank pins stood in a band of about 1,700 cells along the fence's south
+# edge, where global routes overflowed. In the fence it spreads over the
+# middle of the spine, from where its outputs run to their banks.
+proc lane_cone {net cone_name} {
+  upvar $cone_name cone
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [dict exists $cone [$inst getName]]} continue
+    if {![string match u_seg_xbar/* [$inst getName]]} continue
+    dict set cone [$inst getName] $inst
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lane_cone [$output getNet] cone
+      }
+    }
+  }
+}
+set lane_logic {}
+dict for {path inst} $chosen {
+  if {![string match u_seg_xbar/*held* $path]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lane_cone [$iterm getNet] lane_logic
+    }
+  }
+}
+dict for {name inst} $merge {
+  dict unset lane_logic $name
+}
+puts "fences: [dict size $lane_logic] cells of the crossbar's selection logic fenced with its lane registers"
+
 set free $chosen
 foreach {name patterns} $fences {
   set region [odb::dbRegion_create $block $name]
@@ -114,6 +150,12 @@ foreach {name patterns} $fences {
         incr count
         break
       }
+    }
+  }
+  if {$name eq "middle"} {
+    dict for {path inst} $lane_logic {
+      $region addInst $inst
+      incr count
     }
   }
   puts [format "fences: %s holds %d cells in %.1f %.1f %.1f %.1f" $name $count $x0 $y0 $x1 $y1]
@@ -133,6 +175,25 @@ foreach {lower upper} {u_bank0 u_bank2 u_bank2 u_bank4 u_bank4 u_bank6 u_bank1 u
   incr blocked
 }
 puts "fences: $blocked channels beside the spine blocked to placement"
+
+# Keep the spine's edges beside the banks free of cells
+# Each bank's ports stand in clusters on its spine edge, and their wires turn
+# north or south right beside it. Where the middle fence meets the top of the
+# row 1 banks' cluster (seg_desc, dlv_desc and rxn, 147 ports in 40 um), the
+# last global-route overflow stood in the first 10 um of the spine, among
+# cells whose own pins took the tracks. The strips run along the spine's
+# edges over the heights that the settings give, and are soft, like the
+# channels'.
+if {$edge_keepout > 0} {
+  lassign $edge_keepout_span low high
+  set low [expr {max(0, $middle + $low)}]
+  set high [expr {min($die_height, $middle + $high)}]
+  foreach {x0 x1} [list $spine_low [expr {$spine_low + $edge_keepout}] [expr {$spine_high - $edge_keepout}] $spine_high] {
+    set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $low] [dbu $x1] [dbu $high]]
+    $blockage setSoft
+  }
+  puts [format "fences: spine edges kept free of cells for %.1f um from the banks, %.1f to %.1f um" $edge_keepout $low $high]
+}
 
 # Stop if a chosen cell belongs to no fence
 if {[dict size $free]} {

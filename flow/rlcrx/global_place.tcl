@@ -13,7 +13,8 @@ buffer_ports -inputs -outputs
 # keeps the netlist, and the fences are taken away once it ends, so that later
 # repairs put their buffers where their nets run.
 global_placement -timing_driven -routability_driven -density $place_density \
-  -keep_resize_below_overflow 0
+  -routability_target_rc_metric $place_route_target -keep_resize_below_overflow 0 \
+  -random_seed $place_seed
 set block [ord::get_db_block]
 set regions [$block getRegions]
 foreach region $regions {

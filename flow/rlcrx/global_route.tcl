@@ -8,8 +8,16 @@ source $::env(LEVEL_DIR)/backend_procs.tcl
 
 # Count the overflow places of the last congestion report
 # The router ends with overflow left and only reports it, so the stage
-# counts it itself. It writes no report once no overflow is left, so each
-# route starts without one.
+# counts it itself. The database keeps the markers of the last route that
+# overflowed, and a route without overflow writes those old markers into its
+# report, so each route starts without them and without a report.
+proc clear_route_markers {} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete -force $::env(REPORT_DIR)/5_1_grt.congestion.rpt
+}
 proc overflow_count {} {
   set report $::env(REPORT_DIR)/5_1_grt.congestion.rpt
   set count 0
@@ -22,12 +30,17 @@ proc overflow_count {} {
   return $count
 }
 proc route_all {} {
-  file delete -force $::env(REPORT_DIR)/5_1_grt.congestion.rpt
+  clear_route_markers
   global_route -congestion_report_file $::env(REPORT_DIR)/5_1_grt.congestion.rpt -congestion_iterations 100 -verbose
   return [overflow_count]
 }
 
 # Route globally on M2 to M7
+# A route seed, where the settings give one, draws the router's net order anew.
+if {[info exists route_seed]} {
+  set_global_routing_random -seed $route_seed
+  puts "grt: route seed $route_seed"
+}
 dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -38,7 +51,7 @@ estimate_parasitics -global_routing
 report_mode_slacks 5_1_grt_before_repair
 
 # Repair what the routes cost
-file delete -force $::env(REPORT_DIR)/5_1_grt.congestion.rpt
+clear_route_markers
 global_route -start_incremental
 repair_modes
 detailed_placement

@@ -39,6 +39,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Centre the M5 straps of both nets over the register files, whose M4 bars
+# they join
+set regfile_centres [lsort -unique [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "fakeregfile_32x46" ? [microns [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]] : [continue]}
+}]]
+if {[llength $regfile_centres] != 1} {
+  error "pdn: the register files stand at x $regfile_centres, not in one column"
+}
+set m5_offset [strap_offset [lindex $regfile_centres 0] $m5_pitch [expr {2 * $m5_width + $m5_spacing}]]
+puts "pdn: M5 straps of each net every $m5_pitch um from x $m5_offset"
+
 # Build rails on M1 and M2, straps on M5 in the spine and the mesh on M8 and M9
 # The M5 straps stop at the banks, whose own M5 straps the mesh reaches by
 # stacked vias. Vias up to M8 and M9 get wider cut pitches, because the
@@ -46,7 +57,7 @@ foreach bterm [$block getBTerms] {
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}

@@ -25,8 +25,10 @@ set spine_units {lane_in seg_xbar win_scan status_build dlv_arb thru_pipe axi_sl
 # The die is four rows of two banks with the spine between the columns. West
 # banks stand R0 and east banks MY, so both banks of a row face the spine.
 # At 70 um the vertical global routes overflowed across the middle of the
-# spine, where about 2,900 nets pass and the scanner's own wiring lies.
-set spine_width 80.0
+# spine, where about 2,900 nets pass and the scanner's own wiring lies. At
+# 80 and 88 um one to eleven places stayed over at the middle fence's south
+# edge and beside the banks' port clusters; 96 um left none there.
+set spine_width 96.0
 set channel_height 12.0
 set macro_halo 2.16
 set regfile_gap 2.16
@@ -45,6 +47,11 @@ set south_height 70.0
 set middle_height 120.0
 set north_height 70.0
 
+# Strips beside the banks kept free of cells, in um from the bank edge, over
+# heights from the die's middle: here the whole height of the die
+set edge_keepout 6.0
+set edge_keepout_span {-1100.0 1100.0}
+
 # Scan
 # The spine has four chains of its own, on scan ports 32 to 35.
 set scan_twins {
@@ -62,9 +69,15 @@ set scan_out_port scan_out
 # Rails on M1 and M2 join M5 straps in the spine, and those join the M8 and M9
 # mesh, which also reaches the banks' M5 straps. The mesh pitch divides half the
 # bump pitch, so every bump of either rail sits on a strap of its own net.
+# The M5 straps stand alone, VDD and VSS 5.4 um apart and each repeated every
+# 10.8 um, with a VDD and a VSS strap over the register files' M4 bars. Each
+# strap's rail vias on every row and its via stacks to M8 take vertical tracks
+# on M3 to M7. Pairs of straps every 5.4 um left gcell columns with half the
+# vertical tracks of their neighbours, where the last global-route overflow
+# sat; single straps take half as much from the column they stand in.
 set m5_width 0.12
-set m5_spacing 0.072
-set m5_pitch 5.4
+set m5_spacing 5.28
+set m5_pitch 10.8
 set mesh_width 1.6
 set mesh_pitch 10.0
 set bump_pitch 50.0
@@ -72,6 +85,11 @@ set bump_size 16.0
 
 # Placement
 set place_density 0.55
+# Share of the routing capacity that the placement's routability step lets
+# global routes fill before it swells cells
+set place_route_target 1.0
+# Seed of the global placement's random choices
+set place_seed 1
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL* *_ASAP7_75t_R}
 
 # Setup repair
