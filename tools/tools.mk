@@ -9,6 +9,8 @@ SYNTH_COMMAND = gatesyn $(ROOT)/tools/synth.tcl
 # Layout: one stage script in a session, log kept beside the results
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 LAYOUT_COMMAND = laypnr -threads $(THREADS) -no_splash -exit
+# The procs through which layout scripts reach laypnr's own commands
+export LAYOUT_HOOKS := $(ROOT)/tools/layout_hooks.tcl
 
 # Equivalence
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
