@@ -65,6 +65,10 @@ set eco_hold_floor 0.0
 set eco_setup_margin 5.0
 set eco_hold_margin 3.0
 set eco_rounds 3
+# The SDC's setup uncertainty, and the specification's floor on the setup
+# slack of every path into or out of a macro in func
+set setup_uncertainty 35
+set macro_setup_slack 60.0
 
 # Fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

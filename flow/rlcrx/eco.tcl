@@ -9,6 +9,7 @@ set clock_tree_built 1
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(LEVEL_DIR)/backend_settings.tcl
 source $::env(LEVEL_DIR)/backend_procs.tcl
+source $::env(LAYOUT_HOOKS)
 
 set extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics {*}$extract_args -for_timing
@@ -30,14 +31,41 @@ foreach mode {shift mbist func} {
   read_sdc [string map [list _func.sdc _$mode.sdc] $func]
   puts "eco: repairing $mode"
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $eco_hold_margin}] [all_clocks]
-  repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin \
-    -extract_args $extract_args -hold_args [list -hold_margin $repair_hold_margin] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+  layout_repair_routed $eco_rounds $eco_setup_margin $extract_args \
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer] \
+    [list -hold_margin $repair_hold_margin]
   set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
   lappend repaired $mode
 }
 read_sdc $func
-puts "eco: modes repaired: [expr {[llength $repaired] ? $repaired : {none}}]"
+
+# Repair the paths into the register files to their own floor
+# The specification asks for macro_setup_slack of setup slack on every path
+# into or out of a macro in func. The paths into the register files are
+# repaired with that floor added to the setup uncertainty of the files'
+# clock pins, which bears on no other path.
+proc regfile_input_slack {} {
+  set pins [get_pins -of_objects [get_cells [lmap pin [regfile_clock_pins] { file dirname $pin }]] -filter "direction == input"]
+  with_output_to_variable text {report_checks -path_delay max -to $pins -format slack_only}
+  set numbers [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
+  if {![llength $numbers]} {
+    error "eco: no path into the register files"
+  }
+  return [tcl::mathfunc::min {*}$numbers]
+}
+set slack [regfile_input_slack]
+puts [format "eco: worst setup slack into the register files %.1f ps" $slack]
+if {$slack < $macro_setup_slack} {
+  set regfile_clocks [get_pins [regfile_clock_pins]]
+  puts "eco: repairing the paths into the register files"
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + $macro_setup_slack + $eco_setup_margin}] $regfile_clocks
+  layout_repair_routed $eco_rounds 0 $extract_args \
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer] skip
+  unset_clock_uncertainty -setup $regfile_clocks
+  lappend repaired register_file_inputs
+  puts [format "eco: worst setup slack into the register files now %.1f ps" [regfile_input_slack]]
+}
+puts "eco: repairs made: [expr {[llength $repaired] ? $repaired : {none}}]"
 
 # Save, then time the extracted wires again
 # Extraction drops the router's patches from the loaded design, so a design

@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/setup.tcl
 source $::env(LEVEL_DIR)/estimates.tcl
+source $::env(LAYOUT_HOOKS)
 
 # Repair setup in passes until one gains too little
 # A single repair can judge the target out of reach and take all its changes
@@ -11,18 +12,18 @@ estimate_parasitics -placement
 set worst [sta::worst_slack -max]
 puts [format "repair: before, worst slack %.1f ps" $worst]
 for {set pass 1} {$pass <= $repair_passes && $worst < $repair_setup_margin} {incr pass} {
-  begin_trial
+  layout_trial_begin
   repair_timing -setup -setup_margin $repair_setup_margin
   detailed_placement
   estimate_parasitics -placement
   set slack [sta::worst_slack -max]
   puts [format "repair: pass %d, worst slack %.1f ps, total %.1f ps" $pass $slack [sta::total_negative_slack -max]]
   if {$slack < $worst} {
-    end_trial -undo
+    layout_trial_undo
     puts "repair: pass $pass lost slack and is taken back"
     break
   }
-  end_trial -keep
+  layout_trial_keep
   set gain [expr {$slack - $worst}]
   set worst $slack
   if {$gain < $repair_least_gain} {

@@ -104,7 +104,7 @@ $(TOP_BUILD)/3_3_dpl.odb: $(T)/dpl
 
 # Setup repair, legalized again
 $(T)/place: $(TOP_BUILD)/3_3_dpl.odb FORCE
-	$(call content_stamp,$< $(TOP_SETUP) $(TOP_ESTIMATES) $(TOP_FLOW)/repair_timing.tcl,$(LAYOUT_VERSION))
+	$(call content_stamp,$< $(TOP_SETUP) $(TOP_ESTIMATES) $(TOP_FLOW)/repair_timing.tcl $(LAYOUT_HOOKS),$(LAYOUT_VERSION))
 $(TOP_BUILD)/3_4_place.odb: $(T)/place
 	$(call top_step,3_4_place,$(TOP_FLOW)/repair_timing.tcl,$(TOP_BUILD)/3_3_dpl.odb)
 
