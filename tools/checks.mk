@@ -107,6 +107,7 @@ FLAT_TOP ?= rlcrx
 FLAT_TOP_SPEF ?= $(BUILD)/rlcrx/final.spef
 FLAT_BANK_SPEF ?= $(BUILD)/rlcrx_bank/final.spef
 FLAT_SDC ?= $(ROOT)/flow/constraints/rlcrx_{mode}.sdc
+FLAT_BANK_SDC ?= $(ROOT)/flow/constraints/rlcrx_bank_{mode}.sdc
 FLAT_MODES ?= func mbist shift
 FLAT_CORNERS ?= slow fast
 FLAT_OPTIONS ?=
@@ -114,6 +115,6 @@ FLAT_OPTIONS ?=
 flat-timing:
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(ROOT)/flow/checks/flat_timing.py --timer "$(FLAT_TIMER)" \
 	  --top $(FLAT_TOP) --top-netlist $(TOP_FINAL_NETLIST) --bank-netlist $(BANK_FINAL_NETLIST) \
-	  --top-spef '$(FLAT_TOP_SPEF)' --bank-spef '$(FLAT_BANK_SPEF)' --sdc '$(FLAT_SDC)' \
+	  --top-spef '$(FLAT_TOP_SPEF)' --bank-spef '$(FLAT_BANK_SPEF)' --sdc '$(FLAT_SDC)' --bank-sdc '$(FLAT_BANK_SDC)' \
 	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --timeout $(CHECK_TIMEOUT) \
 	  --out $(CHECKS_BUILD)/flat-timing $(FLAT_OPTIONS)
