@@ -21,11 +21,39 @@ SUMMARY_LINES = {
 TIMER_MESSAGE = re.compile(r'^\[(WARNING|INFO) [A-Z]+-\d+\]')
 
 
+BUDGET_LINES = {
+    'input_max': re.compile(r'^set_input_delay \{\*\}\$outside -max (\d+) \$registered_inputs$'),
+    'dlv_pop_max': re.compile(r'^set_input_delay \{\*\}\$outside -max (\d+) \[get_ports dlv_pop\]$'),
+    'input_min': re.compile(r'^set_input_delay \{\*\}\$outside -min (-?\d+) \$bank_inputs$'),
+    'output_max': re.compile(r'^set_output_delay \{\*\}\$outside -max (\d+) \[all_outputs\]$'),
+    'output_min': re.compile(r'^set_output_delay \{\*\}\$outside -min (-?\d+) \[all_outputs\]$'),
+    'setup_uncertainty': re.compile(r'^set_clock_uncertainty -setup (\d+) \[get_clocks clk\]$'),
+    'hold_uncertainty': re.compile(r'^set_clock_uncertainty -hold (\d+) \[get_clocks clk\]$'),
+}
+BUDGET_KINDS = ('input_setup', 'input_hold', 'output_setup', 'output_hold')
+
+
+def bank_budgets(path):
+    """The bank's port budgets and uncertainties, each from its one line of the bank's SDC."""
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        for key, pattern in BUDGET_LINES.items():
+            match = pattern.match(line.strip())
+            if match:
+                if key in found:
+                    raise ValueError(f'{path}: {key} is set twice')
+                found[key] = match.group(1)
+    missing = [key for key in BUDGET_LINES if key not in found]
+    if missing:
+        raise ValueError(f'{path}: no line for {", ".join(missing)}')
+    return ' '.join(f'{key} {value}' for key, value in found.items())
+
+
 def progress(message):
     print(f'flat_timing: {message}', flush=True)
 
 
-def parse_report(path):
+def parse_report(path, bank_instances):
     """Slack, TNS, annotation and worst path ends of one session's report."""
     if not path.is_file():
         raise ValueError(f'no report {path}')
@@ -37,7 +65,7 @@ def parse_report(path):
             sections[name] = []
         elif name is not None and line.strip():
             sections[name].append(line.strip())
-    for needed in ('annotation', 'setup', 'hold', 'setup paths', 'hold paths', 'end'):
+    for needed in ('annotation', 'setup', 'hold', 'setup paths', 'hold paths', 'budgets', 'end'):
         if needed not in sections:
             raise ValueError(f'{path}: no {needed} section')
 
@@ -74,6 +102,27 @@ def parse_report(path):
         if len(ends) < 2:
             raise ValueError(f'{path}: no worst {check} path')
         result[check]['path'] = f'{ends[0]} -> {ends[1]}'
+
+    # Every bank instance: its mean clock arrival, the worst margin of each
+    # budget kind, and the count of pins that no clk path reaches
+    budgets = {}
+    for line in sections['budgets']:
+        fields = line.split()
+        if re.fullmatch(rf'bank \S+ registers \d+ mean_clock_arrival {NUMBER}', line):
+            budgets.setdefault(fields[1], {})['mean'] = float(fields[5])
+        elif re.fullmatch(rf'budget \S+ ({"|".join(BUDGET_KINDS)}) pins \d+ margin {NUMBER} at \S+', line):
+            budgets.setdefault(fields[1], {})[fields[2]] = (float(fields[6]), fields[8])
+        elif re.fullmatch(r'untimed \S+ \d+', line):
+            budgets.setdefault(fields[1], {})['untimed'] = int(fields[2])
+        elif re.fullmatch(r'untimed_pin \S+ \S+', line):
+            budgets.setdefault(fields[1], {}).setdefault('untimed_pins', []).append(fields[2])
+        elif not TIMER_MESSAGE.match(line):
+            raise ValueError(f'{path}: cannot parse "{line}" in the budgets section')
+    for instance in bank_instances:
+        needed = ('mean', 'untimed') + BUDGET_KINDS
+        if instance not in budgets or any(key not in budgets[instance] for key in needed):
+            raise ValueError(f'{path}: budgets of {instance} incomplete')
+    result['budgets'] = budgets
     return result
 
 
@@ -96,6 +145,10 @@ def run_session(args, mode, corner):
         'FLAT_CORNER': corner,
         'FLAT_REPORT': str(report),
     })
+    try:
+        environment['FLAT_BANK_BUDGETS'] = bank_budgets(args.bank_sdc.format(mode=mode))
+    except (OSError, ValueError) as error:
+        return name, f'bank budgets: {error}'
     for key in ('FLAT_TOP_SPEF', 'FLAT_BANK_SPEF', 'FLAT_SDC'):
         if not Path(environment[key]).is_file():
             return name, f'missing {environment[key]}'
@@ -111,7 +164,7 @@ def run_session(args, mode, corner):
     if finished.returncode != 0:
         return name, f'the timer exited with {finished.returncode} after {seconds:.0f} s'
     try:
-        result = parse_report(report)
+        result = parse_report(report, args.bank_instances.split())
     except ValueError as error:
         return name, str(error)
     progress(f'{name}: done in {seconds:.0f} s')
@@ -128,6 +181,7 @@ def main():
     parser.add_argument('--top-spef', required=True, help='path with {corner}')
     parser.add_argument('--bank-spef', required=True, help='path with {corner}')
     parser.add_argument('--sdc', required=True, help='path with {mode}')
+    parser.add_argument('--bank-sdc', required=True, help="the bank's constraints, path with {mode}")
     parser.add_argument('--modes', nargs='+', default=['func', 'mbist', 'shift'])
     parser.add_argument('--corners', nargs='+', default=['slow', 'fast'])
     parser.add_argument('--out', type=Path, required=True)
@@ -166,6 +220,26 @@ def main():
             if result[check]['wns'] < 0:
                 failures.append(f'{name}: {check} slack {result[check]["wns"]:.1f} ps, {result[check]["path"]}')
     print('Slack in ps. Reports in', args.out)
+
+    # The banks' port budgets in each placement, worst margin of each kind
+    print()
+    print(f'{"mode":<7} {"corner":<7} {"bank":<8} {"clock":>7} ' +
+          ' '.join(f'{kind:>13}' for kind in BUDGET_KINDS) + f' {"untimed":>8}  worst pin')
+    for mode, corner in runs:
+        name = f'{mode}_{corner}'
+        result = results[name]
+        if isinstance(result, str):
+            continue
+        for instance, budget in result['budgets'].items():
+            worst = min(BUDGET_KINDS, key=lambda kind: budget[kind][0])
+            print(f'{mode:<7} {corner:<7} {instance:<8} {budget["mean"]:>7.1f} ' +
+                  ' '.join(f'{budget[kind][0]:>13.1f}' for kind in BUDGET_KINDS) +
+                  f' {budget["untimed"]:>8}  {budget[worst][1]}')
+            for kind in BUDGET_KINDS:
+                if budget[kind][0] < 0:
+                    failures.append(f'{name}: {instance} {kind} budget missed by '
+                                    f'{-budget[kind][0]:.1f} ps at {budget[kind][1]}')
+    print('Budget margins in ps: what is left of each bank budget on the flat design.')
 
     for failure in failures:
         progress(f'FAIL {failure}')
