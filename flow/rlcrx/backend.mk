@@ -23,7 +23,7 @@ $(TOP)-gds: $(TOP_BUILD)/final.gds
 $(TOP)-spef: $(TOP_BUILD)/final.spef
 $(TOP)-maps: $(TOP_BUILD)/scan_chains.map $(TOP_BUILD)/mbist_map.txt
 $(TOP)-images: $(ROOT)/doc/images/$(TOP)_layout.png
-$(TOP)-backend: $(TOP)-gds $(TOP)-maps $(TOP)-images
+$(TOP)-backend: $(TOP)-gds $(TOP)-maps $(TOP)-images $(TOP)-bumps
 
 # Scan chains of the spine by location, and the banks' chains to their ports
 # The stitch writes a first chain map, which the clock tree stage orders
