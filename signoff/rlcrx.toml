@@ -39,6 +39,19 @@ lib.slow = "build/rlcrx_bank/abstract/rlcrx_bank_slow.lib"
 lib.fast = "build/rlcrx_bank/abstract/rlcrx_bank_fast.lib"
 lib.typical = "build/rlcrx_bank/abstract/rlcrx_bank_typical.lib"
 
+# Lockup latches that the scan stitch puts where a spine chain passes from clk
+# to axi_clk flops (doc/spec.rst, Scan and MBIST)
+[[allow]]
+what = "latch"
+names = ["scan_lockup_33_0", "scan_lockup_34_1", "scan_lockup_35_2"]
+reason = "lockup latches of the scan stitch, where a spine chain passes from clk to axi_clk flops; transparent on the low phase of the launching clock, timed in shift"
+
+# The STATUS PDU beat is 55 bits wide, and the uplink bus 64 (doc/interface.rst)
+[[allow]]
+what = "constant_output"
+names = ["ul_data[55]", "ul_data[56]", "ul_data[57]", "ul_data[58]", "ul_data[59]", "ul_data[60]", "ul_data[61]", "ul_data[62]", "ul_data[63]"]
+reason = "the STATUS PDU beat is 55 bits wide, and the upper nine bits of the 64-bit uplink data bus are zero by the interface definition"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
