@@ -52,11 +52,14 @@ what = "constant_output"
 names = ["ul_data[55]", "ul_data[56]", "ul_data[57]", "ul_data[58]", "ul_data[59]", "ul_data[60]", "ul_data[61]", "ul_data[62]", "ul_data[63]"]
 reason = "the STATUS PDU beat is 55 bits wide, and the upper nine bits of the 64-bit uplink data bus are zero by the interface definition"
 
+# The RTL leaves the banks' scan inputs at 0, and the stitch drives each
+# from its scan port through a buffer. With scan_en at 0 a bank never reads
+# them, so they are held at 0 on both sides.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "rlcrx_bank/scan_in[0]" = 0, "rlcrx_bank/scan_in[1]" = 0, "rlcrx_bank/scan_in[2]" = 0, "rlcrx_bank/scan_in[3]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout after the first global placement"
+reason = "scan chains are stitched in the layout after the first global placement, through the banks' scan inputs and outputs"
 
 # Resets, on their own clocks: half a period of each, as the SDC gives them
 [[timing.port]]
