@@ -32,12 +32,21 @@ set_load 5 [all_outputs]
 
 # Port budgets
 # The spine shifts on the same 10 ns clock, and its side of each port path is
-# the same as in functional mode, so the functional budgets are kept.
+# the same as in functional mode, so the functional budgets are kept. The
+# scan ports are the exception: the scan stitch drives each bank's scan_in
+# from a tester port through one buffer and takes its scan_out to another,
+# and the top's shift constraints give the tester 4 ns of the period at
+# those ports. A bank's scan ports therefore get 5 ns: the tester's 4 ns and
+# up to 1 ns of spine wire and buffers.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set registered_inputs [delete_from_list $bank_inputs [get_ports dlv_pop]]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set registered_inputs [delete_from_list $bank_inputs [get_ports {dlv_pop scan_in*}]]
 set_input_delay {*}$outside -max 900 $registered_inputs
 set_input_delay {*}$outside -max 750 [get_ports dlv_pop]
+set_input_delay {*}$outside -max 5000 $scan_inputs
 set_input_delay {*}$outside -min 0 $bank_inputs
-set_output_delay {*}$outside -max 900 [all_outputs]
+set_output_delay {*}$outside -max 900 [delete_from_list [all_outputs] $scan_outputs]
+set_output_delay {*}$outside -max 5000 $scan_outputs
 set_output_delay {*}$outside -min 0 [all_outputs]
