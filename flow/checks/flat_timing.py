@@ -25,7 +25,10 @@ BUDGET_LINES = {
     'input_max': re.compile(r'^set_input_delay \{\*\}\$outside -max (\d+) \$registered_inputs$'),
     'dlv_pop_max': re.compile(r'^set_input_delay \{\*\}\$outside -max (\d+) \[get_ports dlv_pop\]$'),
     'input_min': re.compile(r'^set_input_delay \{\*\}\$outside -min (-?\d+) \$bank_inputs$'),
-    'output_max': re.compile(r'^set_output_delay \{\*\}\$outside -max (\d+) \[all_outputs\]$'),
+    'output_max': re.compile(r'^set_output_delay \{\*\}\$outside -max (\d+) '
+                             r'(?:\[all_outputs\]|\[delete_from_list \[all_outputs\] \$scan_outputs\])$'),
+    'scan_input_max': re.compile(r'^set_input_delay \{\*\}\$outside -max (\d+) \$scan_inputs$'),
+    'scan_output_max': re.compile(r'^set_output_delay \{\*\}\$outside -max (\d+) \$scan_outputs$'),
     'output_min': re.compile(r'^set_output_delay \{\*\}\$outside -min (-?\d+) \[all_outputs\]$'),
     'setup_uncertainty': re.compile(r'^set_clock_uncertainty -setup (\d+) \[get_clocks clk\]$'),
     'hold_uncertainty': re.compile(r'^set_clock_uncertainty -hold (\d+) \[get_clocks clk\]$'),
@@ -43,6 +46,10 @@ def bank_budgets(path):
                 if key in found:
                     raise ValueError(f'{path}: {key} is set twice')
                 found[key] = match.group(1)
+    # The scan ports have budgets of their own only where the SDC gives them
+    for key, general in (('scan_input_max', 'input_max'), ('scan_output_max', 'output_max')):
+        if key not in found and general in found:
+            found[key] = found[general]
     missing = [key for key in BUDGET_LINES if key not in found]
     if missing:
         raise ValueError(f'{path}: no line for {", ".join(missing)}')

@@ -95,15 +95,30 @@ report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_cl
 
 # The banks' port budgets, in each of the eight placements
 # The bank is laid out against its own constraints: every input arrives at
-# most input_max (dlv_pop_max for dlv_pop) and at least input_min after the
-# mean clock arrival at the bank's registers, and every output leaves
-# output_max before the next edge and is held output_min after it, with the
+# most input_max (dlv_pop_max for dlv_pop, scan_input_max for the scan
+# inputs) and at least input_min after the mean clock arrival at the bank's
+# registers, and every output leaves output_max (scan_output_max for the
+# scan outputs) before the next edge and is held output_min after it, with the
 # bank's uncertainties on top. Here each bank port is measured on the flat,
 # extracted design against its own bank's mean clock arrival, which is
 # measured as the constraints measure it, midway between early and late at
 # each rising-edge register clock pin that is no macro's.
 array set budget $::env(FLAT_BANK_BUDGETS)
-set period [get_property [get_clocks clk] period]
+
+# The clock at the banks' clock pins: clk, or the one shift clock that the
+# top's shift constraints put on both clock ports
+set bank_clock {}
+foreach instance $::env(FLAT_BANK_INSTANCES) {
+  set clocks [get_property [get_pins $instance/clk] clocks]
+  if {[llength $clocks] != 1} {
+    error "flat_timing: $instance/clk carries [llength $clocks] clocks"
+  }
+  if {$bank_clock ne "" && [get_name $clocks] ne [get_name $bank_clock]} {
+    error "flat_timing: the banks' clock pins carry different clocks"
+  }
+  set bank_clock $clocks
+}
+set period [get_property $bank_clock period]
 
 # {early late} of a pin's arrival or required time, or {} where no timed
 # path reaches it: a constant, or a pin whose net has no cell on one side,
@@ -125,7 +140,7 @@ proc pin_times {kind pin {edge ""}} {
   return $times
 }
 
-set register_pins [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins]
+set register_pins [all_registers -rise_clock $bank_clock -edge_triggered -clock_pins]
 section $report budgets
 set file [open $report a]
 foreach instance $::env(FLAT_BANK_INSTANCES) {
@@ -147,7 +162,7 @@ foreach instance $::env(FLAT_BANK_INSTANCES) {
   set mean [expr {$sum / $count}]
   puts $file [format "bank %s registers %d mean_clock_arrival %.1f" $instance $count $mean]
 
-  # Worst margin of each kind; a pin that no clk path reaches is counted
+  # Worst margin of each kind; a pin that no timed path reaches is counted
   foreach kind {input_setup input_hold output_setup output_hold} {
     set worst($kind) {}
     set timed($kind) 0
@@ -161,7 +176,13 @@ foreach instance $::env(FLAT_BANK_INSTANCES) {
       set times [pin_times arrival $pin]
       if {![llength $times]} { lappend untimed $port; continue }
       lassign $times early late
-      set limit [expr {$port eq "dlv_pop" ? $budget(dlv_pop_max) : $budget(input_max)}]
+      if {$port eq "dlv_pop"} {
+        set limit $budget(dlv_pop_max)
+      } elseif {[string match scan_in* $port]} {
+        set limit $budget(scan_input_max)
+      } else {
+        set limit $budget(input_max)
+      }
       set margins [list input_setup [expr {$limit - ($late - $mean)}] \
                      input_hold [expr {($early - $mean) - $budget(input_min)}]]
     } elseif {$direction eq "output"} {
@@ -172,7 +193,8 @@ foreach instance $::env(FLAT_BANK_INSTANCES) {
       # bank's uncertainties taken off as its own timing adds them
       set setup_side [expr {$period + $mean - $budget(setup_uncertainty) - $late}]
       set hold_side [expr {$early - $mean - $budget(hold_uncertainty)}]
-      set margins [list output_setup [expr {$budget(output_max) - $setup_side}] \
+      set limit [expr {[string match scan_out* $port] ? $budget(scan_output_max) : $budget(output_max)}]
+      set margins [list output_setup [expr {$limit - $setup_side}] \
                      output_hold [expr {-$budget(output_min) - $hold_side}]]
     } else {
       error "flat_timing: $instance pin $port is $direction"
