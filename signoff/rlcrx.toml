@@ -2,6 +2,11 @@
 include = ["signoff/rlcrx.limits.toml", "build/rlcrx/bump_sources.toml"]
 design = "design.json"
 
+# axi_clk is clk divided by two in the SoC, with aligned rising edges, and a
+# path between the two is an ordinary single-cycle path of one clk period
+# (doc/spec.rst, Floorplan and clocking); the SDCs time it so.
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/rlcrx/1_synth.v"
 def = "build/rlcrx/final.def"
@@ -40,7 +45,7 @@ lib.fast = "build/rlcrx_bank/abstract/rlcrx_bank_fast.lib"
 lib.typical = "build/rlcrx_bank/abstract/rlcrx_bank_typical.lib"
 
 # Lockup latches that the scan stitch puts where a spine chain passes from clk
-# to axi_clk flops (doc/spec.rst, Scan and MBIST)
+# to axi_clk flops (doc/spec.rst, MBIST and scan)
 [[allow]]
 what = "latch"
 names = ["scan_lockup_33_0", "scan_lockup_34_1", "scan_lockup_35_2"]
