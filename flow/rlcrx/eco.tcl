@@ -65,6 +65,55 @@ if {$slack < $macro_setup_slack} {
   lappend repaired register_file_inputs
   puts [format "eco: worst setup slack into the register files now %.1f ps" [regfile_input_slack]]
 }
+
+# Repair the paths from bank outputs to the banks' output budget
+# Each bank is laid out against an output delay of 900 ps after its mean
+# clock arrival, so the spine may take that much of the cycle and the bank
+# keeps 1,176 - 35 - 900 = 241 ps for its own side. The routed bank's
+# outputs leave 160 to 190 ps after that mean (flat timing), and the top's
+# timing, which times the bank by its own timing view, counts the rest as
+# slack. Paths from bank outputs are therefore repaired to a setup slack of
+# bank_output_reserve, as extra setup uncertainty on the clock pins of the
+# spine registers that capture a path from a bank output with less slack
+# than that. The project's flat timing check measures the budgets
+# themselves on the extracted design of both levels.
+set bank_output_reserve 80.0
+proc bank_output_clock_pins {limit} {
+  set outputs [get_pins -of_objects [get_cells u_bank*] -filter "direction == output"]
+  set clocks {}
+  foreach path [find_timing_paths -path_delay max -through $outputs -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $limit] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    foreach clock [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+      dict set clocks [get_full_name $clock] 1
+    }
+  }
+  if {![dict size $clocks]} {
+    error "eco: no register captures a bank output path under $limit ps"
+  }
+  return [get_pins [dict keys $clocks]]
+}
+proc bank_output_slack {} {
+  set outputs [get_pins -of_objects [get_cells u_bank*] -filter "direction == output"]
+  with_output_to_variable text {report_checks -path_delay max -through $outputs -format slack_only}
+  set numbers [regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]
+  if {![llength $numbers]} {
+    error "eco: no path from a bank output"
+  }
+  return [tcl::mathfunc::min {*}$numbers]
+}
+set slack [bank_output_slack]
+puts [format "eco: worst setup slack from the bank outputs %.1f ps" $slack]
+if {$slack < $bank_output_reserve} {
+  set capture_clocks [bank_output_clock_pins [expr {$bank_output_reserve + $eco_setup_margin}]]
+  puts "eco: repairing the paths from the bank outputs, [llength $capture_clocks] capturing registers"
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + $bank_output_reserve + $eco_setup_margin}] $capture_clocks
+  layout_repair_routed $eco_rounds 0 $extract_args \
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer] skip
+  unset_clock_uncertainty -setup $capture_clocks
+  lappend repaired bank_outputs
+  puts [format "eco: worst setup slack from the bank outputs now %.1f ps" [bank_output_slack]]
+}
 puts "eco: repairs made: [expr {[llength $repaired] ? $repaired : {none}}]"
 
 # Save, then time the extracted wires again
