@@ -14,10 +14,50 @@ module fakeregfile_32x46 (
 
   logic [45:0] mem [32];
 
-  // read port
+  // stuck-at fault
+  // A test arms it with +rf_fault=TEXT, where TEXT is part of this instance's
+  // path, and +rf_fault_addr, +rf_fault_bit and +rf_fault_value. Without
+  // +rf_fault every instance stays fault-free.
+  bit         fault_on = 1'b0;
+  logic [4:0] fault_address = 5'd0;
+  logic [5:0] fault_bit = 6'd0;
+  logic       fault_value = 1'b0;
+
+  function automatic bit path_has(string path, string part);
+    if (part.len() == 0 || part.len() > path.len()) return 1'b0;
+    for (int i = 0; i <= path.len() - part.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string path;
+    string part;
+    int address;
+    int bit_index;
+    int value;
+
+    path = $sformatf("%m");
+    if ($value$plusargs("rf_fault=%s", part) && path_has(path, part)) begin
+      if (!$value$plusargs("rf_fault_addr=%d", address)) address = 0;
+      if (!$value$plusargs("rf_fault_bit=%d", bit_index)) bit_index = 0;
+      if (!$value$plusargs("rf_fault_value=%d", value)) value = 0;
+      if (address < 0 || address > 31 || bit_index < 0 || bit_index > 45 || value < 0 || value > 1)
+        $fatal(1, "%s: rf_fault word %0d bit %0d value %0d out of range", path, address, bit_index, value);
+      fault_address = 5'(address);
+      fault_bit = 6'(bit_index);
+      fault_value = value[0];
+      fault_on = 1'b1;
+      $display("%s: bit %0d of word %0d stuck at %0d", path, bit_index, address, value);
+    end
+  end
+
+  // read port, with the stuck bit taking over
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+      if (fault_on && raddr_in == fault_address) rdata_out[fault_bit] <= fault_value;
     end
   end
 
