@@ -225,6 +225,14 @@ module rlcrx_tb;
     return (value - base) & 4095;
   endfunction
 
+  function automatic bit has_text(string text, string part);
+    if (part.len() == 0 || part.len() > text.len()) return 1'b0;
+    for (int i = 0; i <= text.len() - part.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // clocks with aligned rising edges
   initial begin
     real half;
@@ -1103,14 +1111,29 @@ module rlcrx_tb;
     presenting = '0;
   endtask
 
+  // Start MBIST from CTRL in MBIST mode and poll STATUS until the run is done.
+  task automatic mbist_run(output logic [31:0] data, output longint start, output longint done_cycle);
+    logic [1:0] resp;
+    int polls;
+    read_reg(REG_STATUS, data);
+    if (!data[2]) error("STATUS does not show MBIST mode");
+    axi_write(REG_CTRL, 32'h1, resp, start);
+    polls = 0;
+    do begin
+      longint accepted;
+      axi_read(REG_STATUS, data, resp, accepted);
+      polls++;
+    end while (!data[4] && polls < 2000);
+    done_cycle = cycle;
+    if (!data[4]) error("MBIST never finished");
+  endtask
+
   // MBIST with traffic in flight
   task automatic test_mbist();
-    logic [1:0] resp;
     longint start;
     longint done_cycle;
     longint fall;
     logic [31:0] data;
-    int polls;
     watchdog_cycles = 9000;
     power_up();
     enable_all();
@@ -1123,17 +1146,7 @@ module rlcrx_tb;
     mbist_mode = 1'b1;
     cycles(40);
     if (lane_queue[0].size() == 0) error("lanes empty when MBIST mode rose, no traffic in flight");
-    read_reg(REG_STATUS, data);
-    if (!data[2]) error("STATUS does not show MBIST mode");
-    axi_write(REG_CTRL, 32'h1, resp, start);
-    polls = 0;
-    do begin
-      longint accepted;
-      axi_read(REG_STATUS, data, resp, accepted);
-      polls++;
-    end while (!data[4] && polls < 2000);
-    done_cycle = cycle;
-    if (!data[4]) error("MBIST never finished");
+    mbist_run(data, start, done_cycle);
     if (!data[5]) error("MBIST reports a failure");
     $display("FIGURE mbist_cycles %0d", done_cycle - start);
     for (int m = 0; m < MACROS * loop_scale; m++) expect_reg(REG_MBIST_BASE + 12'(4 * m), 32'h0, $sformatf("macro %0d", m));
@@ -1163,6 +1176,58 @@ module rlcrx_tb;
     check_window(9, 1, 1);
     expect_counter(REG_CNT_CONFLICT, 0, 0, "conflict after MBIST");
     expect_counter(REG_CNT_DUPLICATE, 0, 0, "duplicate after MBIST");
+  endtask
+
+  // MBIST with a stuck-at cell in one register file
+  // The register file models arm the fault from the same plusargs, so the test
+  // reads them to know which macro must fail and where.
+  task automatic test_mbist_fault();
+    string target;
+    int address;
+    int bit_index;
+    int value;
+    int faulty;
+    longint start;
+    longint done_cycle;
+    logic [31:0] data;
+    watchdog_cycles = 9000;
+
+    // find the faulty macro, 32 for u_rf0 and 33 for u_rf1
+    if (!$value$plusargs("rf_fault=%s", target)) target = "";
+    if (!$value$plusargs("rf_fault_addr=%d", address)) address = 0;
+    if (!$value$plusargs("rf_fault_bit=%d", bit_index)) bit_index = 0;
+    if (!$value$plusargs("rf_fault_value=%d", value)) value = 0;
+    faulty = -1;
+    for (int r = 0; r < 2 * loop_scale; r++)
+      if (has_text(target, $sformatf("u_rf%0d", r))) faulty = MACROS - 2 + r;
+    if (faulty < 0) begin
+      error({"+rf_fault names neither u_rf0 nor u_rf1: ", target});
+      return;
+    end
+    $display("macro %0d: bit %0d of word %0d stuck at %0d", faulty, bit_index, address, value);
+
+    // run MBIST from an idle block
+    power_up();
+    @(negedge clk);
+    mbist_mode = 1'b1;
+    cycles(40);
+    mbist_run(data, start, done_cycle);
+    $display("MBIST done after %0d cycles, STATUS %08h", done_cycle - start, data);
+    if (data[3]) error("STATUS shows MBIST running after the run is done");
+    if (data[5]) error("MBIST passes with a stuck-at cell in a register file");
+    if (done_cycle - start >= 3000) error($sformatf("MBIST took %0d cycles", done_cycle - start));
+
+    // expect a fail at the word in the faulty file and a pass elsewhere
+    for (int m = 0; m < MACROS * loop_scale; m++) begin
+      logic [31:0] expected;
+      expected = (m == faulty) ? (32'h8000_0000 | 32'(address)) : 32'h0;
+      expect_reg(REG_MBIST_BASE + 12'(4 * m), expected, $sformatf("macro %0d", m));
+    end
+
+    // leave MBIST mode
+    @(negedge clk);
+    mbist_mode = 1'b0;
+    wait_ready();
   endtask
 
   // resets of each domain alone
@@ -1630,8 +1695,8 @@ module rlcrx_tb;
     void'($urandom(seed));
     for (int b = 0; b < 8 * loop_scale; b++) bank_accepts[b] = 0;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "mbist", "resets", "axi", "merge", "inorder", "window", "status",
-                            "segments", "reest", "bank0", "backpressure"})) begin
+    if (!(test_name inside {"workload", "mbist", "mbist_fault", "resets", "axi", "merge", "inorder", "window",
+                            "status", "segments", "reest", "bank0", "backpressure"})) begin
       error({"unknown test ", test_name});
       finish_run();
     end
@@ -1650,6 +1715,14 @@ module rlcrx_tb;
     wait (test_ready);
     if (test_name == "mbist") begin
       test_mbist();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_ready);
+    if (test_name == "mbist_fault") begin
+      test_mbist_fault();
       finish_run();
     end
   end
