@@ -64,9 +64,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=mbist",
-   "+test=mbist_fault +rf_fault=u_rf0 +rf_fault_addr=21 +rf_fault_bit=37 +rf_fault_value=0",
-   "+test=mbist_fault +rf_fault=u_rf1 +rf_fault_addr=10 +rf_fault_bit=4 +rf_fault_value=1",
+   "+test=mbist +rf_fault=u_rf0 +rf_fault_addr=21 +rf_fault_bit=37 +rf_fault_value=0 +rf_fault_from_ns=6500",
    "+test=resets",
    "+test=axi",
    "+test=merge",

@@ -1128,12 +1128,13 @@ module rlcrx_tb;
     if (!data[4]) error("MBIST never finished");
   endtask
 
-  // MBIST with traffic in flight
+  // MBIST with traffic in flight, then with a stuck-at cell if one is given
   task automatic test_mbist();
     longint start;
     longint done_cycle;
     longint fall;
     logic [31:0] data;
+    string target;
     watchdog_cycles = 9000;
     power_up();
     enable_all();
@@ -1176,24 +1177,25 @@ module rlcrx_tb;
     check_window(9, 1, 1);
     expect_counter(REG_CNT_CONFLICT, 0, 0, "conflict after MBIST");
     expect_counter(REG_CNT_DUPLICATE, 0, 0, "duplicate after MBIST");
+
+    // run MBIST again on the stuck-at cell
+    if ($value$plusargs("rf_fault=%s", target)) mbist_fault(target);
   endtask
 
   // MBIST with a stuck-at cell in one register file
   // The register file models arm the fault from the same plusargs, so the test
-  // reads them to know which macro must fail and where.
-  task automatic test_mbist_fault();
-    string target;
+  // reads them to know which macro must fail, where and from what time.
+  task automatic mbist_fault(string target);
     int address;
     int bit_index;
     int value;
+    int from_ns;
     int faulty;
     longint start;
     longint done_cycle;
     logic [31:0] data;
-    watchdog_cycles = 9000;
 
     // find the faulty macro, 32 for u_rf0 and 33 for u_rf1
-    if (!$value$plusargs("rf_fault=%s", target)) target = "";
     if (!$value$plusargs("rf_fault_addr=%d", address)) address = 0;
     if (!$value$plusargs("rf_fault_bit=%d", bit_index)) bit_index = 0;
     if (!$value$plusargs("rf_fault_value=%d", value)) value = 0;
@@ -1206,8 +1208,19 @@ module rlcrx_tb;
     end
     $display("macro %0d: bit %0d of word %0d stuck at %0d", faulty, bit_index, address, value);
 
+    // The fault-free part must end before the cell sticks, or the two would overlap.
+    if (!$value$plusargs("rf_fault_from_ns=%d", from_ns)) from_ns = 0;
+    $display("fault-free part done at %0.1f ns, cell sticks at %0d ns", $realtime, from_ns);
+    if ($realtime >= from_ns) begin
+      error($sformatf("fault-free part ran to %0.1f ns, past +rf_fault_from_ns=%0d", $realtime, from_ns));
+      return;
+    end
+
+    // wait for the stuck-at cell
+    watchdog_cycles = int'(cycle) + int'((from_ns - $realtime) / period_ns) + 6000;
+    while ($realtime < from_ns) @(negedge clk);
+
     // run MBIST from an idle block
-    power_up();
     @(negedge clk);
     mbist_mode = 1'b1;
     cycles(40);
@@ -1695,8 +1708,8 @@ module rlcrx_tb;
     void'($urandom(seed));
     for (int b = 0; b < 8 * loop_scale; b++) bank_accepts[b] = 0;
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "mbist", "mbist_fault", "resets", "axi", "merge", "inorder", "window",
-                            "status", "segments", "reest", "bank0", "backpressure"})) begin
+    if (!(test_name inside {"workload", "mbist", "resets", "axi", "merge", "inorder", "window", "status",
+                            "segments", "reest", "bank0", "backpressure"})) begin
       error({"unknown test ", test_name});
       finish_run();
     end
@@ -1715,14 +1728,6 @@ module rlcrx_tb;
     wait (test_ready);
     if (test_name == "mbist") begin
       test_mbist();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (test_ready);
-    if (test_name == "mbist_fault") begin
-      test_mbist_fault();
       finish_run();
     end
   end
