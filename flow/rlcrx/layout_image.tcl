@@ -8,10 +8,14 @@ foreach file [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(DEF_FILE)
 
-# Draw the die without the supply straps, which would hide the banks
-# The die is a tall strip, so a width of 200 pixels gives a picture about
-# 1,200 pixels high.
-save_image -width 200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
+# Draw the die without the supply straps and the upper signal layers
+# The straps would hide the banks, and the long M6 and M7 wires of the spine
+# hide its cells and lower layers. The die is a tall strip, so a width of
+# 320 pixels gives a picture about 1,700 pixels high.
+foreach layer {M6 V6 M7 V7} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
+save_image -width 320 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE_FILE)
 
 # Name the generator in the picture's own comment field
 set file [open $::env(IMAGE_FILE) rb]
