@@ -328,9 +328,9 @@ The spine runs south to north in the order of the data, and its registers are fe
 
 The middle fence lies opposite the west-edge AXI and test pins, which reach the spine through the channel between rows 1 and 2. The crossbar's lane registers feed all eight banks, so in the middle their longest path to a bank is about 500 µm instead of 1,000 µm from the south end. The lanes' side of those registers has slack, and the credits and priorities stay beside the lanes. ``dlv_arb`` stays at the north end with the PDCP ports, because its grant waits for ``pdcp_ready``, which arrives late at that edge.
 
-Every bank input except ``dlv_pop`` is registered inside the bank, and every output comes from a flop. The spine drives bank inputs from its own unit registers and captures bank outputs in the consuming unit, so a bank port path is flop to flop in one cycle, with up to 1,000 µm of repeated spine wire and one level of selection. The bank's port budgets therefore hold in all eight placements, and the spine adds no register of its own at the bank edge.
+Every bank input except ``dlv_pop`` is registered inside the bank, and every output comes from a flop. The spine drives bank inputs from its own unit registers and captures bank outputs in the consuming unit, so a bank port path is flop to flop in one cycle, with up to 1,000 µm of repeated spine wire and one level of selection. The spine adds no register of its own at the bank edge. The bank's port budgets must hold in all eight placements, and the flat timing check (``make flat-timing``) measures each bank port of the routed top against them.
 
-Banks route on M1 to M5 and hold their supply straps on M5. The top routes signals up to M7 and places its power mesh on M8 and M9, with stacked vias down to the banks' M5 straps. Power enters at flip-chip bumps on M9, one every 50 µm for each rail, which gives about 3 by 21 bumps a rail on this die. The IR analysis takes them as source points on the straps under each bump.
+Banks route on M1 to M5 and hold their supply straps on M5. The top routes signals up to M7 and places its power mesh on M8 and M9, with stacked vias down to the banks' M5 straps. Power enters at flip-chip bumps on M9, one every 50 µm for each rail, which gives 88 VDD and 84 VSS bumps on this die (the top flow's bump stage writes their feed points). The IR analysis takes them as source points on the straps under each bump.
 
 ``clk`` enters at the west edge in the middle and is distributed up and down the spine, with one clock pin per bank on its spine edge. ``axi_clk`` is generated from ``clk`` in the SoC by division by two, with aligned rising edges. It is a generated clock of ``clk`` in the constraints, and a path between the two domains is an ordinary single-cycle path of 1.176 ns. In ``func`` and ``mbist`` the clocks run at 1.176 ns and 2.352 ns, and in ``shift`` both run at 10 ns.
 
@@ -362,7 +362,7 @@ The bank is under its budget, so ``INTERVALS`` stays at 8, the largest value acc
 
 The bank core is sized from the synthesized cell area with scan flops (2,488 µm²), grown by 16% to 2,886 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,886 + 4,213) / 0.54 = 13,146 µm², a core of 50.652 µm by 259.74 µm, and with 1.08 µm margins a die of 52.812 µm by 261.9 µm. The routed bank lands at 54.27%.
 
-Two bank columns and the spine give a width of 2 × 52.812 + 80.028 = 185.652 µm, the spine being snapped to the site width. About 2,900 nets cross the middle of the spine, where the scanner's own wiring also lies, and at 70 µm the global routes overflowed there. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 185.652 µm by 1,078.38 µm.
+Two bank columns and the spine give a width of 2 × 52.812 + 96.012 = 201.636 µm, the spine being snapped to the site width. About 2,900 nets cross the middle of the spine, where the scanner's own wiring also lies. At 70 µm the global routes overflowed there, and at 80 and 88 µm one to eleven places stayed over at the south edge of the spine's middle and beside the banks' port clusters (runs R11 to R15); at 96 µm none did. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 201.636 µm by 1,078.38 µm.
 
 Flops
 ~~~~~
@@ -547,6 +547,10 @@ A bank port path has 1,141 ps, the period less the setup uncertainty. Its spine 
      - 650 ps
      - 391 ps
      - 365 ps
+
+In ``shift`` the scan stitch drives each bank's ``scan_in`` from a tester port through one buffer and takes ``scan_out`` to another, and the top gives the tester 4 ns of the 10 ns period at those ports. A bank's scan ports therefore get 5 ns in ``shift``, and every other port keeps its functional budget.
+
+The top times each bank by its own timing view, which gives a bank output at the routed bank's 160 to 190 ps after its mean clock arrival rather than the 241 ps that the budget leaves it. A top that meets timing can therefore still use more than its 900 ps on a bank output, as it did by up to 50 ps at the south end of the first routed top. The top's ECO stage repairs every path from a bank output to 80 ps of setup slack, which covers that difference.
 
 Model checking
 --------------

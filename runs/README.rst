@@ -175,3 +175,14 @@ before the clock tree.
      - n/a
      - 73,190 at global route, SLVT 29.2%
      - ``r14_gap_merge_placement.rst``
+   * - R15
+     - c58d0cc
+     - rlcrx
+     - global route, then detailed route
+     - +21.0
+     - 0
+     - +13.6 (FF)
+     - 0
+     - 0 router
+     - 69,706 at global route, SLVT 7.7%
+     - ``r15_top_global_route_clean.rst``
