@@ -186,3 +186,14 @@ before the clock tree.
      - 0 router
      - 69,706 at global route, SLVT 7.7%
      - ``r15_top_global_route_clean.rst``
+   * - R16
+     - 5bcd06d, d084fe4, 4b60f98
+     - both
+     - detailed route, ECO, GDS, flat timing, sign-off of both levels
+     - +23.2 (top, flow); +23.3 (flat)
+     - 0
+     - +10.5 (top, FF); +6.7 (flat, shift)
+     - 0
+     - 0 router; top deck 1,402 (M6.W.2), bank deck 0
+     - top 70,210, SLVT 7.7%; bank SIGNOFF PASS; top every check passed across three runs
+     - ``r16_top_routed_signoff.rst``

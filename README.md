@@ -9,38 +9,42 @@ STATUS PDUs for the uplink MAC. Eight hardened reassembly banks
 (`rlcrx_bank`) sit in four mirrored rows on either side of a north-south
 spine in the top (`rlcrx`), with 34 SRAMs, MBIST and full scan.
 
-![Routed reassembly bank, macro column on the west edge and pins on the spine edge](doc/images/rlcrx_bank_layout.png)
+<img src="doc/images/rlcrx_layout.png" alt="Routed top: eight banks in four rows beside the spine, M6 to M9 and supplies hidden" width="160">
 
-**Status: not signed off.** The bank is complete to GDS and signed off
-(R12, and again with the gap-bus change in R13). The top is placed, clocked
-and globally routed with every timing floor met, but its global route still
-ends one track over at two places (R14), so detailed routing has not
-started and the top has no GDS or sign-off yet. RTL freeze is not declared.
-The figures below come from the runs named in each row, the latest at commit
-be8b61a, and `runs/` has their records.
+**Status: the bank is signed off; the top is not.** Both levels are routed
+to GDS. The bank's sign-off passes (SIGNOFF PASS). The top's fails one DRC
+rule, M6.W.2, on the M6 pads of the power grid's stacked vias; its other
+checks passed in runs that were stopped or limited with `--only`, except
+the IR drop and timing groups, whose run had not ended at the last commit
+(R16). RTL freeze is declared below. The figures below come from the runs
+named in each row. R16 built the bank at commit 5bcd06d and the top at
+commit d084fe4, and ran the testbench, CI and the last top sign-off groups
+at commit 4b60f98, which changed only the testbench, the register-file
+model and the bench's run list. `runs/` has the records.
 
 Targets
 -------
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.176 ns | bank: setup +29.5 ps at SS, hold +6.5 ps at FF in func, mbist and shift (sign-off); top: setup +40.3 ps at SS, hold +7.6 ps at FF on global routes (flow's timer) | R13, R14 |
-| uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes on the bank | R5 |
-| port budgets (MAC 590, PDCP 530, uplink 470, through bus 650, AXI 940 ps) | as the limits state | in the top's SDCs; sign-off not yet run on the top | open |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns | bank: setup +29.5 ps at SS, hold +6.5 ps at FF in func, mbist and shift (sign-off); top: setup +42.2 ps at SS, hold +9.5 ps at FF in func and mbist (sign-off's timer, reports of a run that had not ended; flow's timer +23.2 ps and +10.5 ps) | R16 |
+| flat timing across both levels, every mode, all eight banks | no negative slack | setup +23.3 ps (func, SS), +10.6 ps (mbist, SS); hold +8.6 ps (func, FF), +6.7 ps (shift, SS) | R16 |
+| bank budgets in all eight placements | hold | every port of every bank in func, mbist and shift at both corners; worst +19.0 ps (bank 1 outputs, SS) | R16 |
+| uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes on the bank, and had not ended on the top | R16 |
+| port budgets (MAC 590, PDCP 530, uplink 470, through bus 650, AXI 940 ps) | as the limits state | in the top's SDCs; met in the flat timing of every mode; sign-off's port checks had not ended | R16 |
+| setup slack on macro paths, func | at least 60 ps | bank SRAMs +106.2 ps in, +338.1 ps out (R13); top register files +65.7 ps in, over +73 ps out; bank ports +73.9 ps in, +87.5 ps out (flow's timer; macro views are typical only, so estimates) | R13, R16 |
+| SLVT share | at most 32% | bank 2.8%, top 7.7% of cells | R5, R16 |
+| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.094% (sign-off's worst rail); top not finished | R13, R16 |
 | bank utilization | 54% | 54.27% on the routed bank | R13 |
-| channels between banks | at most 12 um | 10.26 um; the spine is 80 um wide and the die 185.652 um by 1,078.38 um | R2, R13 |
-| bank budgets in all eight placements | hold | not judged: needs the routed top and flat timing | open |
-| flat timing across both levels, every mode | no negative slack | script ready (`make flat-timing`), not run: no routed top | open |
-| setup slack on macro paths, func | at least 60 ps | bank: +106.2 ps into, +338.1 ps out of the SRAMs (flow's timer, routed; SRAM views are typical only, so estimates) | R13 |
-| SLVT share | at most 32% | bank 2.8% routed; top 29.2% at global route | R5, R14 |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.094% (sign-off's worst rail); top not run | R13 |
+| channels between banks | at most 12 um | 10.26 um; the spine is 96 um wide and the die 201.636 um by 1,078.38 um | R15 |
+| scan chains | 4 a bank and 4 in the spine, at most 1,500 flops | 36 chains, bank 1,001 flops, spine 1,349 to 1,352 with a lockup latch where a chain passes from clk to axi_clk; all shifted end to end on the final netlists | R16 |
+| reset | no control output unknown after reset | 11 top and 96 bank control outputs known from cycle 8, final netlists from an unknown start | R16 |
 | same-slot merge loop | two cycles | testbench run `merge` asserts one segment every two cycles per bank | bench |
 | segment in to delivery out | at most 14 cycles | 10 (`FIGURE latency_max_cycles`) | bench |
 | sustained throughput | 4,000 segments per 1,000 cycles | 4,000 | bench |
-| MBIST, every macro | under 3,000 cycles | 2,575 | bench |
-| scan chains | 4 a bank and 4 in the spine, at most 1,500 flops | bank 4 x 1,001, shifted end to end on the routed netlist; spine 1,352 at most with lockup latches where a chain passes from clk to axi_clk, stitched in R14's build | R5, R14 |
-| cells | 20,000 a bank, 17,000 spine (plan) | bank 14,173 synthesized; spine 27,556 synthesized, 5,405 flops, 73,190 at global route with taps and buffers | R13, R14 |
-| testbench, coverage, mutants | every run; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 95.9% of lines, 94.7% of branches (R8); top 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 (sign-off) | R8, R12, R13 |
+| MBIST, every macro | under 3,000 cycles | 2,575, also on the final netlist (sign-off's gate-level runs) | bench, R16 |
+| cells | 20,000 a bank, 17,000 spine (plan) | bank 14,173 synthesized; spine 27,556 synthesized, 5,405 flops, 70,210 in the final top with buffers, clock tree and taps | R13, R16 |
+| testbench, coverage, mutants | every run; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 96.1% of lines, 94.9% of branches; top 30 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 (sign-off) | R16 |
 
 Open and closed
 ---------------
@@ -48,34 +52,40 @@ Open and closed
 Closed: the specification, interface and review table; both Murphi models
 (`make model`); the reference model; the RTL of every unit with its 34 SRAMs
 behind MBIST wrappers; the testbench with twelve passing runs; constraints by
-mode for both levels; the bank flow to GDS with its views, chain and MBIST
-maps, and its whole sign-off (R12, R13); the top flow through the clock tree and
-global route; CI (`make ci`, about 14 minutes); the four-state reset check
-on the RTL, which passes.
+mode for both levels; the bank from RTL to GDS with its abstract, timing
+views, chain and MBIST maps, and its whole sign-off, SIGNOFF PASS at
+commit 4b60f98 (R16); the top from RTL through scan stitch, clock trees,
+global and detailed routing, the ECO stage and GDS (R15, R16); flat timing
+of both levels with the bank budgets in all eight placements, the scan
+shift of all 36 chains and the four-state reset check of the final netlists
+(R16); mutants, with every top mutant caught; CI (`make ci`).
 
 Open, each listed in `signoff/pending` or below:
 
-- The top's detailed routing, GDS and sign-off. Global route ends one track
-  over at two gcell edges (R14), and the stage does not hand that to
-  detailed routing. From 1,133 places in R10, the fixes were: placement
-  keeps the netlist and frees the fences afterwards, the channels beside the
-  banks are blocked, the upper layers keep fewer spare tracks, the spine is
-  80 um wide (R11), and the banks' gap buses are merged with OR gates placed
-  along the spine (R13, R14). What is left is the mouth of the west channel,
-  where 185 ports turn into the spine beside a strap column with fewer
-  tracks; R14 names the trials that did not clear it.
-- Flat timing across both levels, the bank budgets in all eight placements,
-  the scan shift simulation of the top and the four-state check of the final
-  netlists: the scripts exist (`make flat-timing` reads each level's
-  `final.spef`), the routed top does not.
-- Three mutants survive, each explained in R12 (one equivalent, one
-  unreachable from the ports, one needing a memory fault that the macro
-  models cannot inject).
+- The top's sign-off: DRC fails M6.W.2 (1,402 markers in the 454 windows
+  checked). The stacked vias from the M5 straps to the M8 mesh leave M6
+  pads 1.536 um tall, where 0.64 um is the most. Limiting those via arrays
+  to two rows gave 0.168 um pads at the power-grid stage; the layout, IR
+  drop and sign-off still have to be run with it. The top also has no
+  single whole sign-off run: its other checks passed in three runs, each
+  stopped or limited with `--only`, and the run of its IR drop and timing
+  groups had not ended at the last commit (R16).
+- Two bank mutants survive, each explained in R12: one is equivalent, and
+  one (`interval_merge.sv` line 101) changes only shifts that sorted
+  intervals never take.
 - The spine is 27,556 cells against the planned 17,000, inside the limit of
-  34,000: the four-lane RX_Next_Highest tracking and the 512-bit search of the
-  window scanner are the largest parts.
-- RTL freeze is not declared: the top is not routed, and its routing may
-  still call for a change of the spine.
+  34,000: the four-lane RX_Next_Highest tracking and the 512-bit search of
+  the window scanner are the largest parts.
+- The SRAM and register-file views are typical only, with a 10% derate, so
+  every macro-path figure is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2dd85d7, the last commit that changed `rtl/`.
+Routing, sign-off and the project's own checks of both levels (R16) called
+for no RTL change. A later RTL change needs a reason from a report, a
+review or a failing test, given in its commit message.
 
 Using the repository
 --------------------
@@ -83,18 +93,24 @@ Using the repository
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with the run that covers each are
 in `doc/design_review.rst`. `runs/` keeps the table of runs and a record of
-each run that decided something.
+each run that decided something, with excerpts of the sign-off reports.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design and testbench checks, the reference model's tests, the bank flow through global placement with its checks, the bank's equivalence proof, and the early sign-off of both levels |
 | `make bank` | the bank from RTL to GDS, abstract, timing views and the scan and MBIST maps |
 | `make rlcrx-place` | the top through placement, with the bank's views |
-| `make rlcrx-grt` | the top through scan stitch, clock tree and global route, which stops on any overflow |
+| `make rlcrx-grt` | the top through scan stitch, clock trees and global route, which stops on any overflow |
+| `make rlcrx-backend rlcrx-spef` | the top through detailed routing, the ECO stage, the final database, GDS, maps, bump feed points, picture and parasitics |
 | `make model` | the two Murphi models (outside CI, about seven minutes) |
-| `make xcheck-rtl`, `make scan-shift`, `make flat-timing` | the project's own checks that sign-off does not make |
-| `make signoff` | every level from a clean build to GDS, the sign-off command on each, then the project's own checks; outside CI, and its failures are the next work |
-| `signoff run signoff/NAME.toml` | sign-off of one level (`rlcrx_bank` first, then `rlcrx`) |
+| `make flat-timing`, `make scan-shift`, `make xcheck-netlist`, `make xcheck-rtl` | the project's own checks that sign-off does not make, on the final netlists of both levels |
+| `make signoff` | every level from a clean build to GDS, the sign-off command on each, then the project's own checks; outside CI |
+| `signoff run signoff/NAME.toml` | sign-off of one level (`rlcrx_bank` first, then `rlcrx`); the bank's whole run takes about 35 minutes, the top's over two hours |
+
+The hand-off views are in `build/`: for each level `final.gds`, `final.def`,
+`final.v` and `final.spef`, the chain map `scan_chains.map` and the MBIST
+map `mbist_map.txt`, and for the bank its abstract and timing views under
+`build/rlcrx_bank/abstract`.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off: only its SIGNOFF PASS counts. Synthesis, layout,
