@@ -186,9 +186,25 @@ so the router's own check did not catch it.
 
 The run of the remaining groups (routing, macros, IR, parasitics,
 electrical, corners, slack, clocks, sdc, constrained, exceptions, levels)
-had not ended when this record was written, after 95 minutes at three
-jobs; it was in the IR drop analysis. Its timing reports were complete for
-six of the nine mode and corner pairs, and their worst slacks were:
+passed slack, corners and parasitics after 101 minutes at three jobs, and
+failed one electrical item:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 6076 s
+           fail port_buffers: 22 ports meet logic with no buffer or pad between: mac_desc[116], mac_desc[211], mac_desc[213], mac_desc[216], mac_desc[224] and 17 more
+   PASS  parasitics   3 of 3 items passed, 6076 s
+   PASS  slack        54 of 54 items passed, 6078 s
+   PASS  corners      14 of 14 items passed, 6078 s
+
+Those ports already fed logic directly in the clock-tree stage's database,
+next to their own input buffer (``mac_desc[116]`` drives an OR2, an AO21
+and a BUFx2 there), so a repair before the clock tree put logic on the
+port nets. The port buffers must be kept, or put back, before routing.
+The row stands in ``signoff/pending``. The IR drop, grid, routing, macros,
+clocks, sdc, constrained, exceptions and levels groups of this run had not
+ended when this record was written. The worst slacks of its timing reports
+were:
 
 .. list-table::
    :header-rows: 1
@@ -208,14 +224,15 @@ six of the nine mode and corner pairs, and their worst slacks were:
    * - shift
      - +4,688.3, +22.3
      - +4,754.2, +14.6
-     - not written yet
+     - +4,791.3, +11.8
 
 These are the sign-off timer's own reports on its own extraction, with the
-banks timed by their views, and no check verdict.
+banks timed by their views.
 
-So the top is not signed off. Its DRC fails on M6.W.2, and the checks that
-passed did so in three runs, each of which was stopped or limited with
-``--only``. A whole run of the top took over two hours on this machine at
+So the top is not signed off. Its DRC fails on M6.W.2 and its electrical
+check on 22 unbuffered input ports, and the checks that passed did so in
+three runs, each of which was stopped or limited with ``--only``. A whole
+run of the top took over two hours on this machine at
 four jobs, most of it DRC.
 
 Testbench

@@ -13,25 +13,26 @@ spine in the top (`rlcrx`), with 34 SRAMs, MBIST and full scan.
 
 **Status: the bank is signed off; the top is not.** Both levels are routed
 to GDS. The bank's sign-off passes (SIGNOFF PASS). The top's fails one DRC
-rule, M6.W.2, on the M6 pads of the power grid's stacked vias; its other
-checks passed in runs that were stopped or limited with `--only`, except
-the IR drop and timing groups, whose run had not ended at the last commit
-(R16). RTL freeze is declared below. The figures below come from the runs
-named in each row. R16 built the bank at commit 5bcd06d and the top at
-commit d084fe4, and ran the testbench, CI and the last top sign-off groups
-at commit 4b60f98, which changed only the testbench, the register-file
-model and the bench's run list. `runs/` has the records.
+rule, M6.W.2, on the M6 pads of the power grid's stacked vias; its
+electrical check fails on 22 unbuffered input ports; its other checks passed
+in runs that were stopped or limited with `--only`, except the IR drop and a
+few timing groups, whose run had not ended at the last commit (R16). RTL
+freeze is declared below. The figures below come from the runs named in each
+row. R16 built the bank at commit 5bcd06d and the top at commit d084fe4, and
+ran the testbench, CI and the last top sign-off groups at commit 4b60f98,
+which changed only the testbench, the register-file model and the bench's
+run list. `runs/` has the records.
 
 Targets
 -------
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.176 ns | bank: setup +29.5 ps at SS, hold +6.5 ps at FF in func, mbist and shift (sign-off); top: setup +42.2 ps at SS, hold +9.5 ps at FF in func and mbist (sign-off's timer, reports of a run that had not ended; flow's timer +23.2 ps and +10.5 ps) | R16 |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns | bank: setup +29.5 ps at SS, hold +6.5 ps at FF in func, mbist and shift (sign-off); top: setup +42.2 ps at SS, hold +9.5 ps at FF in func and mbist, sign-off's slack check passing (flow's timer +23.2 ps and +10.5 ps) | R16 |
 | flat timing across both levels, every mode, all eight banks | no negative slack | setup +23.3 ps (func, SS), +10.6 ps (mbist, SS); hold +8.6 ps (func, FF), +6.7 ps (shift, SS) | R16 |
 | bank budgets in all eight placements | hold | every port of every bank in func, mbist and shift at both corners; worst +19.0 ps (bank 1 outputs, SS) | R16 |
 | uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes on the bank, and had not ended on the top | R16 |
-| port budgets (MAC 590, PDCP 530, uplink 470, through bus 650, AXI 940 ps) | as the limits state | in the top's SDCs; met in the flat timing of every mode; sign-off's port checks had not ended | R16 |
+| port budgets (MAC 590, PDCP 530, uplink 470, through bus 650, AXI 940 ps) | as the limits state | in the top's SDCs; met in the flat timing of every mode; sign-off's slack check passes on the top | R16 |
 | setup slack on macro paths, func | at least 60 ps | bank SRAMs +106.2 ps in, +338.1 ps out (R13); top register files +65.7 ps in, over +73 ps out; bank ports +73.9 ps in, +87.5 ps out (flow's timer; macro views are typical only, so estimates) | R13, R16 |
 | SLVT share | at most 32% | bank 2.8%, top 7.7% of cells | R5, R16 |
 | static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.094% (sign-off's worst rail); top not finished | R13, R16 |
@@ -68,8 +69,12 @@ Open, each listed in `signoff/pending` or below:
   to two rows gave 0.168 um pads at the power-grid stage; the layout, IR
   drop and sign-off still have to be run with it. The top also has no
   single whole sign-off run: its other checks passed in three runs, each
-  stopped or limited with `--only`, and the run of its IR drop and timing
-  groups had not ended at the last commit (R16).
+  stopped or limited with `--only`, and the run of its IR drop and some
+  timing groups had not ended at the last commit (R16).
+- The top's electrical check fails on 22 input ports (`mac_desc` bits) that
+  feed logic with no buffer between. They already do so after the clock
+  tree, so a repair before it put logic on the port nets. The port buffers
+  must be kept or put back before routing (R16).
 - Two bank mutants survive, each explained in R12: one is equivalent, and
   one (`interval_merge.sv` line 101) changes only shifts that sorted
   intervals never take.
