@@ -77,6 +77,17 @@ name = "axi_rst_n"
 modes = ["func", "mbist"]
 input_ns = [0.0, 1.176]
 
+# Scan data ports in func and mbist: a quarter clk period, as the SDCs give them
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.294]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.294]
+
 # Scan shift at 100 MHz: every port at 4 ns of the 10 ns shift clock
 [[timing.port]]
 name = "*"

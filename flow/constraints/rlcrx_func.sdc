@@ -73,13 +73,17 @@ set control_inputs [get_ports {rst_n test_mode scan_en mbist_mode}]
 set_input_delay {*}$outside -max 588 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
-# scan data
-# Give the scan data ports no outside delay here. With scan_en and test_mode
-# held at 0 they reach only unselected scan inputs, and the SoC holds them
-# still. Their timed budget is the tester's, in shift mode.
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# scan data, a quarter period
+# With scan_en and test_mode held at 0 the scan inputs reach only unselected
+# scan inputs of the flops and the banks, and the scan outputs follow the
+# chains' last flops, so they carry no functional data. They still get a
+# budget: a quarter of the clk period outside, for the SoC's scan
+# multiplexers next to the ports, which leaves the rest of the period to the
+# routes between the west edge and the farthest banks' scan pins. Their
+# shift budget is the tester's, in the shift SDC.
+set_input_delay {*}$outside -max 294 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 294 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # axi_clk interfaces
