@@ -334,6 +334,8 @@ Every bank input except ``dlv_pop`` is registered inside the bank, and every out
 
 Banks route on M1 to M5 and hold their supply straps on M5. The top routes signals up to M7 and places its power mesh on M8 and M9, with stacked vias down to the banks' M5 straps. Power enters at flip-chip bumps on M9, one every 50 µm for each rail, which gives 88 VDD and 84 VSS bumps on this die (the top flow's bump stage writes their feed points). The IR analysis takes them as source points on the straps under each bump.
 
+The bank's abstract gives each of its M5 supply straps as abutting 5 µm segments, since the bank's cells draw their current along the whole strap; the segment ends keep clear of the top's M8 straps of their net at every bank site, so that each via stack lands inside one segment. The top's stacks from M5 to M8 have four rows of cuts in the spine and five onto the banks' straps. Each register file gets M5 stripes of its own across its M4 bars, 0.408 µm wide every 1.2 µm for each net, with five-by-four stacks to the mesh, and stands where two M8 straps of each net cross it.
+
 ``clk`` enters at the west edge in the middle and is distributed up and down the spine, with one clock pin per bank on its spine edge. ``axi_clk`` is generated from ``clk`` in the SoC by division by two, with aligned rising edges. It is a generated clock of ``clk`` in the constraints, and a path between the two domains is an ordinary single-cycle path of 1.176 ns. In ``func`` and ``mbist`` the clocks run at 1.176 ns and 2.352 ns, and in ``shift`` both run at 10 ns.
 
 Sizes and margins

@@ -50,6 +50,59 @@ dict for {net list} $points {
   puts "bumps: [expr {[llength $list] / 3}] $net bumps, [llength $list] feed points"
 }
 
+# Stop if a segment end of a bank's supply pin lies under an M8 strap of its net
+# The bank's abstract gives each M5 supply strap as abutting segments. Where
+# two segments meet under an M8 strap of their net, the power grid stage
+# would cut the via stack there in two.
+set m8 [[ord::get_db_tech] findLayer M8]
+set clearance [dbu 0.1]
+set ends_checked 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "rlcrx_bank"} continue
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} continue
+    set boxes {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "M5"} continue
+        set rect [$geometry getBox]
+        $transform apply $rect
+        lappend boxes [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m8} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set lows {}
+    foreach box $boxes {
+      dict set lows "[lindex $box 0] [lindex $box 1]" 1
+    }
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {![dict exists $lows "$x0 $y1"]} continue
+      incr ends_checked
+      foreach strap $straps {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sx0 <= $x1 && $sx1 >= $x0 && $y1 > $sy0 - $clearance && $y1 < $sy1 + $clearance} {
+          error [format "bumps: a segment end of %s's %s pin at (%.3f, %.3f) lies under an M8 strap of its net" \
+            [$inst getName] [$net getName] [microns $x0] [microns $y1]]
+        }
+      }
+    }
+  }
+}
+if {!$ends_checked} {
+  error "bumps: the banks' supply pins have no segment ends"
+}
+puts "bumps: $ends_checked segment ends of the banks' supply pins lie clear of the M8 straps of their nets"
+
 # Write the table for the sign-off configuration
 set path $::env(BUILD_DIR)/bump_sources.toml
 set channel [open $path w]

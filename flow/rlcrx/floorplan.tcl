@@ -76,6 +76,35 @@ set regfile_height [microns [$regfile_master getHeight]]
 set x [snap_down [expr {($spine_low + $spine_high - $regfile_width) / 2}] $site_width]
 set y_high [snap_up [expr {$channel_high + $regfile_gap}] 0.048]
 set y_low [snap_down [expr {$channel_low - $regfile_gap - $regfile_height}] 0.048]
+
+# Move each register file the least distance that lets two M8 straps of
+# each supply net cross it, so that its M5 stripes reach the mesh through
+# two rows of stacks a net. A move toward the channel comes first at equal
+# distance: the middle fence's south edge, below the south file, is where
+# global routes crowd.
+source $::env(LEVEL_DIR)/bump_lattice.tcl
+proc regfile_straps {y} {
+  global regfile_height macro_halo
+  set high [expr {$y + $regfile_height}]
+  return [expr {min([m8_straps_crossing VDD $y $high $macro_halo], [m8_straps_crossing VSS $y $high $macro_halo])}]
+}
+foreach side {high low} toward {-0.048 0.048} {
+  set start [set y_$side]
+  set y $start
+  set moves 0
+  while {[regfile_straps $y] < 2} {
+    if {[incr moves] > 100} {
+      error "floorplan: no place within 4.8 um gives the $side register file two M8 straps a net"
+    }
+    foreach step [list $toward [expr {-$toward}]] {
+      set y [expr {$start + $moves * $step}]
+      if {[regfile_straps $y] >= 2} break
+    }
+  }
+  puts [format "floorplan: %s register file moved %+.3f um for two M8 straps a net" $side [expr {$y - $start}]]
+  set y_$side $y
+}
+
 foreach inst $regfiles y [list $y_high $y_low] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   $inst setPlacementStatus FIRM

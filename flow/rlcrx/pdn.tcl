@@ -6,21 +6,9 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Put the mesh straps under the bumps
-# A VDD strap runs through the first bump column and row. Straps repeat at a
-# pitch that divides the lattice, VSS half a pitch after VDD, so every bump
-# sits on a strap of its own net.
+# Read the bump lattice and the mesh straps under the bumps
 source $::env(FLOW_DIR)/scripts/floorplan_helpers.tcl
 source $::env(LEVEL_DIR)/bump_lattice.tcl
-proc strap_offset {first_centre pitch width} {
-  set offset [expr {fmod($first_centre, $pitch) - $width / 2}]
-  if {$offset < 0} {
-    set offset [expr {$offset + $pitch}]
-  }
-  return $offset
-}
-set m9_offset [strap_offset $bump_x0 $mesh_pitch $mesh_width]
-set m8_offset [strap_offset $bump_y0 $mesh_pitch $mesh_width]
 
 # Keep the M5 straps clear of the M5 pins
 # The straps otherwise run to the die edge and short the pins at the south and
@@ -54,8 +42,10 @@ puts "pdn: M5 straps of each net every $m5_pitch um from x $m5_offset"
 # The M5 straps stop at the banks, whose own M5 straps the mesh reaches by
 # stacked vias. Vias up to M8 and M9 get wider cut pitches, because the
 # default arrays break the kit's via spacing there. The stacks from M5 to
-# M8 keep two rows of cuts: a full array leaves M6 pads 1.536 um tall, over
-# the 0.64 um maximum width of M6 (rule M6.W.2), and two rows leave 0.168 um.
+# M8 keep five rows of cuts: a full array leaves M6 pads 1.536 um tall, over
+# the 0.64 um maximum width of M6 (rule M6.W.2), and five rows leave
+# 0.51 um. Each row lowers a stack's resistance; with two rows a stack had
+# 14.1 ohm, with five 5.6 (runs/r18_top_ir_trial.rst).
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -64,17 +54,26 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offse
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the banks' M5 straps to the M8 mesh
 define_pdn_grid -name banks -macro -cells rlcrx_bank -voltage_domains CORE
-add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
+add_pdn_connect -grid banks -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 
-# Join the register files' M4 supply bars to the M5 straps
+# Feed the register files through M5 stripes across their M4 bars
+# Each file draws 8.2 mA at sign-off's power. The spine's M5 straps cross
+# its eleven bars of each net once, so M5 stripes of 0.408 um, VDD and VSS
+# 0.6 um apart, cross them every 1.2 um and reach the M8 mesh through
+# stacks of five rows and four columns. The stripes and their stacks take
+# the place of the spine's M5 straps over each file and its halo. The
+# floorplan puts each file where two M8 straps of each net cross it.
 define_pdn_grid -name regfiles -macro -cells fakeregfile_32x46 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid regfiles -layer M5 -width $regfile_stripe_width -spacing $regfile_stripe_spacing \
+  -pitch $regfile_stripe_pitch -offset $regfile_stripe_offset
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch 0.114 -max_rows 5
 
 # Give M8 and M9 the extraction rules' resistance, which the kit's LEF lacks
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -89,6 +89,12 @@ set mesh_width 1.6
 set mesh_pitch 10.0
 set bump_pitch 50.0
 set bump_size 16.0
+# M5 stripes across each register file, in its own grid: VDD and VSS
+# 0.408 um wide (an allowed M5 width under the 0.48 um maximum), 0.6 um apart
+set regfile_stripe_width 0.408
+set regfile_stripe_spacing 0.192
+set regfile_stripe_pitch 1.2
+set regfile_stripe_offset 0.24
 
 # Placement
 set place_density 0.55
