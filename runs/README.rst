@@ -219,3 +219,14 @@ before the clock tree.
      - 0 router
      - drop 5.83% VDD (bank 7), 5.43% VSS (bank 2), register files under 2.7%, spine cells under 1.6%; not merged
      - ``r18_top_ir_trial.rst``
+   * - R19
+     - a31b85e, b37fd42, 1c4bdf0
+     - rlcrx
+     - GDS, flat timing, whole sign-off
+     - +7.4 (top, flow); +7.4 (flat)
+     - 0
+     - +12.1 (top, FF); +4.0 (flat, shift)
+     - 0
+     - 0 router; top deck 0
+     - top 69,128, SLVT 12.1%; IR 1.72% VDD, 1.78% VSS; top SIGNOFF PASS, 29 checks, figures recorded
+     - ``r19_top_power_grid_signoff.rst``

@@ -11,32 +11,29 @@ spine in the top (`rlcrx`), with 34 SRAMs, MBIST and full scan.
 
 <img src="doc/images/rlcrx_layout.png" alt="Routed top: eight banks in four rows beside the spine, M6 to M9 and supplies hidden" width="160">
 
-**Status: the bank is signed off; the top is not.** Both levels are
-routed to GDS. The bank's sign-off passes (SIGNOFF PASS, R16, and again in
-R17 on a rebuild). The top's whole sign-off (R17) passed 27 checks, DRC,
-LVS, slack and electrical among them, and failed three: the static IR drop
-(10.4% on VDD at a register file, against 2%), the sdc check, on the scan
-ports' budgets in the functional and MBIST modes, and the record of its
-figures, which a whole run with `--record` writes. RTL freeze is declared below. The figures below come
-from the runs named in each row. R17 built the top at commit 80919a1 (the
-layout picture at 603210a); at commit 489a93b, which changed only the
-pending list, both levels were built again from an empty build folder with
-the same figures, both sign-offs ran on that build, and CI passed.
-`runs/` has the records.
+**Status: both levels are signed off.** Both levels are routed to GDS.
+The bank's sign-off passes (SIGNOFF PASS, R16, and again in R17 on a
+rebuild). The top's whole sign-off passes at commit 1c4bdf0 (SIGNOFF
+PASS, R19), after the scan ports got their budgets in func and mbist and
+the power grid took the static IR drop from 10.4% (R17) to 1.72%.
+RTL freeze is declared below. The figures below come from the runs named
+in each row. R19 built the top from the files of commit b37fd42, with the
+bank of R17 and its abstract written again, and ran the top's sign-off at
+1c4bdf0, which changed only the pending list. `runs/` has the records.
 
 Targets
 -------
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.176 ns | bank: setup +29.5 ps at SS, hold +6.5 ps at FF in func, mbist and shift (sign-off, R16); top: setup +45.0 ps at SS, hold +11.3 ps at FF in func and mbist, +14.0 ps hold in shift at FF (sign-off's slack check; flow's timer +41.7 ps and +11.6 ps) | R16, R17 |
-| flat timing across both levels, every mode, all eight banks | no negative slack | setup +53.2 ps (func and mbist, SS); hold +10.2 ps (func, FF), +0.1 ps (shift, SS) | R17 |
-| bank budgets in all eight placements | hold | every port of every bank in func, mbist and shift at both corners; worst +2.2 ps (bank 3 output setup, SS), output hold at least +28.7 ps | R17 |
-| uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes on the bank; on the top its clock items pass, and it fails on the scan ports' budgets | R16, R17 |
-| port budgets (MAC 590, PDCP 530, uplink 470, through bus 650, AXI 940 ps) | as the limits state | in the top's SDCs; met in the flat timing of every mode; sign-off's slack check passes on the top | R17 |
-| setup slack on macro paths, func | at least 60 ps | bank SRAMs +106.2 ps in, +338.1 ps out (R13); top register files +119.1 ps in, over +103 ps out (flow's timer; macro views are typical only, so estimates). The banks are partitions, not macros: their ports have +105.9 ps in and +52.7 ps out | R13, R17 |
-| SLVT share | at most 32% | bank 2.8%, top 11.6% of cells | R5, R17 |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.094% (sign-off's worst rail); top 10.4% on VDD and 9.5% on VSS at a register file, 4.3% to 6.5% at the bank pins, 3.7% at spine cells (sign-off; fails) | R13, R17 |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns | bank: setup +29.5 ps at SS, hold +6.5 ps at FF in func, mbist and shift (sign-off, R16); top: setup +30.6 ps at SS, hold +11.0 ps at FF over func, mbist and shift (sign-off's slack check; flow's timer +7.4 ps setup, +12.1 ps hold) | R16, R19 |
+| flat timing across both levels, every mode, all eight banks | no negative slack | setup +7.4 ps (func and mbist, SS); hold +7.5 ps (func and mbist, FF), +4.0 ps (shift, SS) | R19 |
+| bank budgets in all eight placements | hold | every port of every bank in func, mbist and shift at both corners; worst +28.8 ps (bank 0 output hold, SS) | R19 |
+| uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes on both levels | R16, R19 |
+| port budgets (MAC 590, PDCP 530, uplink 470, through bus 650, AXI 940 ps) | as the limits state | in the top's SDCs, with the scan ports at a quarter period in func and mbist; met in the flat timing of every mode; sign-off's slack and sdc checks pass on the top | R19 |
+| setup slack on macro paths, func | at least 60 ps | bank SRAMs +106.2 ps in, +338.1 ps out (R13); top register files +66.0 ps in, over +111.0 ps out (flow's timer; macro views are typical only, so estimates). The banks are partitions, not macros: their ports have +105.9 ps in and +52.7 ps out (R17) | R13, R17, R19 |
+| SLVT share | at most 32% | bank 2.8%, top 12.1% of cells | R5, R19 |
+| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.094% (sign-off's worst rail); top 1.72% on VDD and 1.78% on VSS, both at the register file `u_rf1`; bank pins 0.38% to 0.51%, spine cells up to 1.56% (sign-off) | R13, R19 |
 | bank utilization | 54% | 54.27% on the routed bank | R13 |
 | channels between banks | at most 12 um | 10.26 um; the spine is 96 um wide and the die 201.636 um by 1,078.38 um | R15 |
 | scan chains | 4 a bank and 4 in the spine, at most 1,500 flops | 36 chains, bank 1,001 flops, spine 1,349 to 1,352 with a lockup latch where a chain passes from clk to axi_clk; all shifted end to end on the final netlists | R16 |
@@ -45,7 +42,7 @@ Targets
 | segment in to delivery out | at most 14 cycles | 10 (`FIGURE latency_max_cycles`) | bench |
 | sustained throughput | 4,000 segments per 1,000 cycles | 4,000 | bench |
 | MBIST, every macro | under 3,000 cycles | 2,575, also on the final netlist (sign-off's gate-level runs) | bench, R16 |
-| cells | 20,000 a bank, 17,000 spine (plan) | bank 14,173 synthesized; spine 27,556 synthesized, 5,405 flops, 70,185 in the final top with buffers, clock tree and taps | R13, R17 |
+| cells | 20,000 a bank, 17,000 spine (plan) | bank 14,173 synthesized; spine 27,556 synthesized, 5,405 flops, 69,128 in the final top with buffers, clock tree and taps | R13, R19 |
 | testbench, coverage, mutants | every run; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 96.1% of lines, 94.9% of branches; top 30 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 (sign-off) | R16 |
 
 Open and closed
@@ -57,40 +54,28 @@ behind MBIST wrappers; the testbench with twelve passing runs; constraints by
 mode for both levels; the bank from RTL to GDS with its abstract, timing
 views, chain and MBIST maps, and its whole sign-off, SIGNOFF PASS at
 commit 4b60f98 (R16); the top from RTL through scan stitch, clock trees,
-global and detailed routing, the ECO stage and GDS (R15 to R17); the
-top's DRC, LVS, timing, electrical, power and routing checks in one whole
-sign-off run (R17); flat timing of both levels with the bank budgets in all eight placements,
-the scan shift of all 36 chains and the four-state reset check of the final
-netlists (R17); mutants, with every top mutant caught; CI (`make ci`).
+global and detailed routing, the ECO stage and GDS (R15 to R19); the top's
+whole sign-off, SIGNOFF PASS at commit 1c4bdf0 with its figures recorded
+in `runs/signoff.csv` (R19); flat timing of both levels with the bank
+budgets in all eight placements, the scan shift of all 36 chains and the
+four-state reset check of the final netlists (R19); mutants, with every
+top mutant caught; CI (`make ci`).
 
-Open, each listed in `signoff/pending` or below:
+Open, and weaknesses found on the way:
 
-- The top's static IR drop: 10.417% on VDD and 9.484% on VSS, at the
-  register file `u_win_scan/u_rf1`, against 2%. The stacks from the M5
-  straps to the M8 mesh keep two cuts a level since the M6.W.2 fix (14.1
-  ohm a stack), each register file reaches the mesh through one narrow M5
-  strap per net at one end of its M4 bars, and each bank pin's current
-  enters at the middle of its strap, up to 4.1 um from a stack. R17 gives
-  the analysis and the changes it calls for (`signoff/pending`). A trial
-  with five-row stacks and M5 stripes across the register files (R18, not
-  on the main line) took the worst drop to 5.83% on VDD (bank 7) and
-  5.43% on VSS (bank 2), with the register files under 2.7% and every
-  spine cell under 1.6%; the
-  banks need a lower-resistance mesh over them and stacks near the middle
-  of their straps.
-- The top's sdc check fails on the 36 scan inputs and 36 scan outputs in
-  func and mbist, which the SDCs give no outside delay and no
-  configuration entry gives a budget. An entry of [0, 0] ns was refused
-  ("max above 0"), so both SDCs need a positive delay on those ports and
-  an entry to match, then a new layout (R17, `signoff/pending`).
-- The top's figures are not yet in `runs/signoff.csv`: the record check
-  needs a whole run with `--record` (`signoff/pending`). The top's whole
-  run takes about four and a half hours at twelve jobs.
-- Two margins of the project's flat timing are thin: shift hold of +0.1 ps
-  at SS on the input port `s_axi_awaddr[11]` (the flow's timer, which times
-  the banks by their views, gives that mode +10.6 ps), and +2.2 ps on bank
-  3's `dlv_valid` output setup budget, which the ECO stage's hold repair
-  for the bank outputs took from over 90 to 52.7 ps of top slack (R17).
+- The top's IR figures at the banks rest on how the bank's abstract gives
+  its supply pins. The analysis draws an instance's current at the middle
+  of each pin rectangle; the abstract writes each 260 um M5 strap as 5 um
+  segments, so that the current is drawn along the strap as the bank's
+  rails draw it. With one rectangle a strap (R18) the bank pins read 3.3%
+  to 5.8%, since each bank's 38 mA was then drawn at the middle of its
+  straps, through the strap's own metal to the top's nearest stack and
+  along one row of the mesh (R18, R19).
+- Setup margins of the top are thinner than in R17: the project's flat
+  timing gives +7.4 ps in func and mbist at SS (AXI slave to CSR, in the
+  middle fence), and the register files' input paths have +66.0 ps against
+  the 60 ps target in the flow's timer, with typical-only views. Shift hold
+  in flat timing is +4.0 ps at SS (R19).
 - Two bank mutants survive, each explained in R12: one is equivalent, and
   one (`interval_merge.sv` line 101) changes only shifts that sorted
   intervals never take.
@@ -104,7 +89,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 2dd85d7, the last commit that changed `rtl/`.
-Routing, sign-off and the project's own checks of both levels (R16, R17) called
+Routing, sign-off and the project's own checks of both levels (R16 to R19) called
 for no RTL change. A later RTL change needs a reason from a report, a
 review or a failing test, given in its commit message.
 
@@ -126,7 +111,7 @@ each run that decided something, with excerpts of the sign-off reports.
 | `make model` | the two Murphi models (outside CI, about seven minutes) |
 | `make flat-timing`, `make scan-shift`, `make xcheck-netlist`, `make xcheck-rtl` | the project's own checks that sign-off does not make, on the final netlists of both levels |
 | `make signoff` | every level from a clean build to GDS, the sign-off command on each, then the project's own checks; outside CI |
-| `signoff run signoff/NAME.toml` | sign-off of one level (`rlcrx_bank` first, then `rlcrx`); the bank's whole run took 22 minutes at six jobs and the top's 4 hours 21 minutes at twelve (R17) |
+| `signoff run signoff/NAME.toml` | sign-off of one level (`rlcrx_bank` first, then `rlcrx`); the bank's whole run took 22 minutes at six jobs and the top's 4 hours 35 minutes at fourteen (R19) |
 
 The hand-off views are in `build/`: for each level `final.gds`, `final.def`,
 `final.v` and `final.spef`, the chain map `scan_chains.map` and the MBIST
