@@ -15,7 +15,7 @@ spine in the top (`rlcrx`), with 34 SRAMs, MBIST and full scan.
 The bank's sign-off passes (SIGNOFF PASS, R16, and again in R17 on a
 rebuild). The top's whole sign-off passes at commit 1c4bdf0 (SIGNOFF
 PASS, R19), after the scan ports got their budgets in func and mbist and
-the power grid took the static IR drop from 10.4% (R17) to 1.72%.
+the power grid took the worst static IR drop from 10.4% (R17) to 1.78%.
 RTL freeze is declared below. The figures below come from the runs named
 in each row. R19 built the top from the files of commit b37fd42, with the
 bank of R17 and its abstract written again, and ran the top's sign-off at
