@@ -103,3 +103,10 @@ max = 14
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 2999
+
+# Outline at RTL freeze: two bank columns at the bank's outline, the 96 um
+# spine and channels of 10.26 um (201.636 x 1,078.38 um), with room for the
+# bank's half point
+[[goal]]
+figure = "die_area_um2"
+max = 218000

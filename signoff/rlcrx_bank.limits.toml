@@ -30,3 +30,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: the core that 54% utilization gives for the routed
+# cells and the four macros, with its margin ring (52.812 x 261.9 um), and
+# half a point of utilization above it
+[[goal]]
+figure = "die_area_um2"
+max = 13900
