@@ -263,14 +263,14 @@ ci-early: ci-top-inputs
 	$(SIGNOFF) run signoff/rlcrx.toml --early $(BUILD)/rlcrx/1_synth.v --out $(CI_OUT)/rlcrx-early
 
 # Sign-off of every level from a clean build, outside CI
-# The bank first, since the top reads its views and its sign-off report; then
-# the project's own checks on the final netlists.
-SIGNOFF_OUT := $(BUILD)/signoff
+# flow/scripts/signoff_all.sh schedules it: the bank, then the bank's
+# sign-off beside the top's build and the project's checks on the final
+# netlists, then the top's sign-off. It pins every job and thread count and
+# writes the time of each step to build/closure/steps.tsv. RELEASE=1 adds the
+# release bars to both sign-off runs.
+PROJECT_CHECKS := $(BANK)-check-final xcheck-rtl xcheck-netlist scan-shift flat-timing
+RELEASE ?= 0
 .PHONY: signoff
 signoff:
-	$(MAKE) bank
-	$(SIGNOFF) run signoff/rlcrx_bank.toml --out $(SIGNOFF_OUT)/rlcrx_bank -j 4
-	$(MAKE) rlcrx-backend
-	$(SIGNOFF) run signoff/rlcrx.toml --out $(SIGNOFF_OUT)/rlcrx -j 4
-	$(MAKE) $(BANK)-spef $(TOP)-spef
-	$(MAKE) xcheck-rtl xcheck-netlist scan-shift flat-timing
+	PROJECT_CHECKS="$(PROJECT_CHECKS)" RELEASE=$(RELEASE) MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" \
+	  bash $(ROOT)/flow/scripts/signoff_all.sh
