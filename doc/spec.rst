@@ -344,25 +344,33 @@ Sizes and margins
 Cells and area
 ~~~~~~~~~~~~~~
 
-The budget is 20,000 cells a bank and 17,000 in the spine, 177,000 in all, and 5,600 flops in each bank and in the spine, so that four scan chains of 1,500 hold them. The figures below come from the bank's synthesis report and from the top's synthesis counted by unit.
+The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 in the spine, with at most 5,600 flops in each bank and in the spine, so that four scan chains of 1,500 hold them. The table gives the size as built, from the synthesis reports and the final netlists (R17 for the bank, R19 for the top). Final cells are the standard cells of the routed netlist, with clock tree, repair and hold buffers, and without fill and tap cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Cells
+     - Planned cells
+     - Synthesized cells
+     - Final cells
      - Flops
    * - ``rlcrx_bank`` (``INTERVALS`` = 8)
+     - 20,000
      - 14,173
+     - 18,713
      - 4,004
    * - spine
+     - 17,000
      - 27,556
+     - 69,128
      - 5,405
    * - ``rlcrx``, eight banks and the spine
+     - 177,000
      - 140,940
+     - 218,832
      - 37,437
 
-The bank is under its budget, so ``INTERVALS`` stays at 8, the largest value accepted. The spine is over its budget, mostly in ``win_scan``, which compares and raises RX_Next_Highest of 32 bearers for four lanes at once and searches 512 bits for a scan. Its flops stay under the limit, so the excess costs area but no scan chain, and the total stays within budget.
+The whole block synthesizes to 80% of the planned 177,000 cells, and the routed block holds 24% more than the plan. The bank is 29% under its plan with ``INTERVALS`` at 8, the largest value accepted, so the bank's logic cannot grow to the planned size and the plan overstated it. The spine is 10,556 cells (62%) over its plan. Most of the excess is in ``win_scan`` (14,294 cells by unit), which compares and raises RX_Next_Highest of 32 bearers for four lanes at once and searches 512 bits for a scan. The crossbar ``seg_xbar`` (3,458) and ``csr`` (2,320) come next. The spine's flops stay under the limit, so the excess costs area and routing but no scan chain. The final spine holds 2.5 times its synthesized cells. By instance name, the repair of slew and load on the long spine wires added 26,393 buffers, hold repair 7,419, setup repair 4,547 and the clock trees 537. The design was neither padded nor cut to meet the plan. The sign-off limits hold each level's synthesized cells to twice its planned size (40,000 a bank, 34,000 in the spine).
 
 The bank core is sized from the synthesized cell area with scan flops (2,488 µm²), grown by 16% to 2,886 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,886 + 4,213) / 0.54 = 13,146 µm², a core of 50.652 µm by 259.74 µm, and with 1.08 µm margins a die of 52.812 µm by 261.9 µm. The routed bank lands at 54.27%.
 

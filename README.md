@@ -42,7 +42,7 @@ Targets
 | segment in to delivery out | at most 14 cycles | 10 (`FIGURE latency_max_cycles`) | bench |
 | sustained throughput | 4,000 segments per 1,000 cycles | 4,000 | bench |
 | MBIST, every macro | under 3,000 cycles | 2,575, also on the final netlist (sign-off's gate-level runs) | bench, R16 |
-| cells | 20,000 a bank, 17,000 spine (plan) | bank 14,173 synthesized; spine 27,556 synthesized, 5,405 flops, 69,128 in the final top with buffers, clock tree and taps | R13, R19 |
+| cells | about 177,000 (plan: 20,000 a bank, 17,000 spine) | synthesized 140,940 (bank 14,173, spine 27,556); final 218,832 (bank 18,713, top 69,128, without fill and taps); the spine's excess is mostly `win_scan` (14,294), see the specification's Cells and area | R17, R19 |
 | testbench, coverage, mutants | every run; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; 96.1% of lines, 94.9% of branches; top 30 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 (sign-off) | R16 |
 
 Open and closed
@@ -79,9 +79,12 @@ Open, and weaknesses found on the way:
 - Two bank mutants survive, each explained in R12: one is equivalent, and
   one (`interval_merge.sv` line 101) changes only shifts that sorted
   intervals never take.
-- The spine is 27,556 cells against the planned 17,000, inside the limit of
-  34,000: the four-lane RX_Next_Highest tracking and the 512-bit search of
-  the window scanner are the largest parts.
+- The block synthesizes to 140,940 cells against the planned 177,000, and
+  routes to 218,832. The bank is 29% under its planned 20,000 with
+  `INTERVALS` at its largest value, and the spine 62% over its planned
+  17,000 (27,556, inside the sign-off limit of 34,000): the four-lane
+  RX_Next_Highest tracking and the 512-bit search of the window scanner are
+  the largest parts. The design is neither padded nor cut.
 - The SRAM and register-file views are typical only, with a 10% derate, so
   every macro-path figure is an estimate.
 
