@@ -35,7 +35,7 @@ Top ports
    * - ``rst_n``
      - in
      - 1
-     - middle
+     - west
      - Core reset, active low, synchronous to ``clk``
    * - ``axi_rst_n``
      - in

@@ -305,7 +305,7 @@ Scan is full, with clock gates that take ``test_mode`` on their test enable. Eac
 Floorplan and clocking
 ----------------------
 
-The die is a tall strip, sized under Cells and area. The banks sit in four rows with one mirrored pair per row, west and east of a north-south spine 80 µm wide, with a narrow channel between rows. Bank b sits in row b/2 (row 0 south), west for even b and east for odd b. West banks are placed R0 and east banks MY, so the two banks of a row present each pin at the same height.
+The die is a tall strip, sized under Cells and area. The banks sit in four rows with one mirrored pair per row, west and east of a north-south spine 96 µm wide, with a narrow channel between rows. Bank b sits in row b/2 (row 0 south), west for even b and east for odd b. West banks are placed R0 and east banks MY, so the two banks of a row present each pin at the same height.
 
 Inside a bank the four macros stand in one column against the outer edge with their pins toward the spine. From north to south they are tag, intervals high, intervals low and bitmap. The merge logic lies beside the interval macros, and every bank port is on the spine edge.
 
