@@ -235,6 +235,12 @@ include $(ROOT)/model/murphi/model.mk
 # Own checks: reset check, scan shift, flat timing
 include $(ROOT)/tools/checks.mk
 
+# Final-layout checks of the targets that sign-off does not judge
+-include $(ROOT)/flow/checks/final_checks.mk
+
+# Hand-off views for chip integration
+-include $(ROOT)/flow/handoff/handoff.mk
+
 # Continuous integration
 # The README's test command. Sign-off runs each get their own folder, since a
 # run empties its folder first. The top's configuration reads the bump feed
@@ -268,7 +274,7 @@ ci-early: ci-top-inputs
 # netlists, then the top's sign-off. It pins every job and thread count and
 # writes the time of each step to build/closure/steps.tsv. RELEASE=1 adds the
 # release bars to both sign-off runs.
-PROJECT_CHECKS := $(BANK)-check-final xcheck-rtl xcheck-netlist scan-shift flat-timing
+PROJECT_CHECKS := $(BANK)-check-final final-checks xcheck-rtl xcheck-netlist scan-shift flat-timing
 RELEASE ?= 0
 .PHONY: signoff
 signoff:
