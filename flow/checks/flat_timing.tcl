@@ -41,11 +41,13 @@ read_verilog $::env(FLAT_BANK_NETLIST)
 link_design {*}$link_options $::env(FLAT_TOP)
 puts "flat_timing: linked $::env(FLAT_TOP), [llength [get_cells -hierarchical *]] instances"
 
-# Derate the banks' memories by 10%, as in the bank's own constraints,
-# because their only Liberty view is typical.
-set bank_memories [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -cell_delay -early 0.90 $bank_memories
-set_timing_derate -cell_delay -late 1.10 $bank_memories
+# Derate every memory view by 10%, because its only Liberty view is typical
+# The banks' SRAMs take this from the bank's constraints, which are not read
+# here. The top's constraints give the register files the same figure, and
+# are read later, so that theirs is the one timed.
+set memory_views [get_lib_cells [lmap name $macro_views { string cat */ $name }]]
+set_timing_derate -cell_delay -early 0.90 $memory_views
+set_timing_derate -cell_delay -late 1.10 $memory_views
 
 # Read the parasitics of the top, then of each bank where it is placed
 read_spef $::env(FLAT_TOP_SPEF)
@@ -77,7 +79,59 @@ proc section {report title} {
 close [open $report w]
 section $report "mode $::env(FLAT_MODE) corner $corner"
 section $report annotation
-report_parasitic_annotation >> $report
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set file [open $report a]
+puts $file $annotation
+close $file
+
+# Classify each driver that has no parasitics
+# A driver has no wire to annotate when its pin has no net, when its net
+# reaches no load (the router leaves such a net unrouted), or when it is a
+# tie cell. Any other is a driver whose wire the parasitics miss.
+proc driver_class {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return [list unconnected - -]
+  }
+  set name [get_full_name $net]
+  with_output_to_variable text {report_net $name}
+  if {![regexp -line {^\s*Number of loads: (\d+)$} $text -> loads]} {
+    error "flat_timing: no load count for net $name"
+  }
+  set inputs [get_lib_pins -quiet -of_objects [get_property [get_cells -of_objects $pin] liberty_cell] \
+                -filter "direction == input"]
+  if {$loads == 0} {
+    set kind unloaded
+  } elseif {![llength $inputs]} {
+    set kind tie
+  } else {
+    set kind loaded
+  }
+  return [list $kind $name $loads]
+}
+
+section $report drivers
+set file [open $report a]
+set kind {}
+foreach line [split $annotation \n] {
+  set line [string trim $line]
+  if {$line eq "" || [regexp {^\[(WARNING|INFO) } $line]} continue
+  if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line -> partial]} {
+    set kind [expr {$partial eq "" ? "driver" : "partial"}]
+    continue
+  }
+  if {$kind eq ""} {
+    error "flat_timing: unexpected annotation line \"$line\""
+  }
+  set pin [get_pins -quiet $line]
+  if {[llength $pin] != 1} {
+    error "flat_timing: no driver pin $line"
+  }
+  lassign [driver_class $pin] class net loads
+  puts $file [format "%s %s class %s cell %s net %s loads %s" $kind $line $class \
+                [get_property [get_cells -of_objects $pin] ref_name] $net $loads]
+}
+close $file
 
 section $report setup
 report_worst_slack -max -digits 1 >> $report
@@ -92,6 +146,87 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_cl
 
 section $report "hold paths"
 report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded -digits 1 >> $report
+
+# List the nets that cross each bank's boundary
+# The timer counts a driver as annotated once any part of its net has
+# parasitics, so a boundary net whose wire on one side is missing passes
+# that count. Each bank pin is written with the pins of its net on either
+# side and the wire capacitance that the timer holds for the whole net,
+# which the check compares with the sections of both SPEF files.
+section $report boundary
+set file [open $report a]
+foreach instance $::env(FLAT_BANK_INSTANCES) {
+  foreach pin [get_pins $instance/*] {
+    set port [get_property $pin lib_pin_name]
+    set net [get_property $pin net]
+    if {$net eq ""} {
+      puts $file "boundary $instance $port net - outside 0 inside 0 wire 0"
+      continue
+    }
+    set name [get_full_name $net]
+    set inside 0
+    set outside [llength [get_ports -quiet -of_objects $net]]
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[string match $instance/* [get_full_name $other]]} {
+        incr inside
+      } else {
+        incr outside
+      }
+    }
+    with_output_to_variable text {report_net -digits 5 $name}
+    if {![regexp -line {^\s*Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?$} $text -> low high]} {
+      error "flat_timing: no wire capacitance for net $name"
+    }
+    set wire [expr {$high eq "" ? $low : max($low, $high)}]
+    puts $file [format "boundary %s %s net %s outside %d inside %d wire %s" \
+                  $instance $port $name $outside $inside $wire]
+  }
+}
+close $file
+
+# Find the worst setup paths into and out of every memory
+# A path into a memory ends at one of its inputs other than a clock, and a
+# path out of it passes one of its outputs. A memory with no timed path on
+# one side is written as none.
+set memories [get_cells -hierarchical -filter is_memory]
+section $report macros
+set file [open $report a]
+puts $file "macros [llength $memories]"
+foreach cell $memories {
+  set name [get_full_name $cell]
+  set view [get_property $cell ref_name]
+  set inputs [get_pins -of_objects $cell -filter "direction == input && !is_register_clock"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  foreach {side option pins} [list in -to $inputs out -through $outputs] {
+    set least {}
+    if {[llength $pins]} {
+      foreach path [find_timing_paths -path_delay max $option $pins -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$least eq "" || $slack < [lindex $least 0]} {
+          set least [list $slack [get_full_name [get_property $path startpoint]] \
+                       [get_full_name [get_property $path endpoint]]]
+        }
+      }
+    }
+    if {$least eq ""} {
+      puts $file "macro_$side $name $view none"
+    } else {
+      puts $file [format "macro_%s %s %s %.1f from %s to %s" $side $name $view {*}$least]
+    }
+  }
+}
+close $file
+
+# Write the worst paths into and out of each memory view, with their derated arcs
+section $report "macro paths"
+foreach view $macro_views {
+  set cells [get_cells -hierarchical -quiet -filter "ref_name == $view"]
+  if {![llength $cells]} continue
+  set inputs [get_pins -of_objects $cells -filter "direction == input && !is_register_clock"]
+  set outputs [get_pins -of_objects $cells -filter "direction == output"]
+  report_checks -path_delay max -to $inputs -format full_clock_expanded -digits 1 >> $report
+  report_checks -path_delay max -through $outputs -format full_clock_expanded -digits 1 >> $report
+}
 
 # The banks' port budgets, in each of the eight placements
 # The bank is laid out against its own constraints: every input arrives at
@@ -143,6 +278,10 @@ proc pin_times {kind pin {edge ""}} {
 set register_pins [all_registers -rise_clock $bank_clock -edge_triggered -clock_pins]
 section $report budgets
 set file [open $report a]
+
+# Write every bank pin's margins too, for the bank's hand-off budgets
+set ports_file [open [file rootname $report].ports.tsv w]
+puts $ports_file "instance\tport\tkind\tmargin_ps"
 foreach instance $::env(FLAT_BANK_INSTANCES) {
   # Mean clock arrival at the bank's registers
   set sum 0.0
@@ -150,7 +289,8 @@ foreach instance $::env(FLAT_BANK_INSTANCES) {
   foreach pin $register_pins {
     set name [get_full_name $pin]
     if {![string match $instance/* $name]} continue
-    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
     set times [pin_times arrival $pin _rise]
     if {![llength $times]} continue
     set sum [expr {$sum + ([lindex $times 0] + [lindex $times 1]) / 2.0}]
@@ -200,6 +340,7 @@ foreach instance $::env(FLAT_BANK_INSTANCES) {
       error "flat_timing: $instance pin $port is $direction"
     }
     foreach {kind margin} $margins {
+      puts $ports_file [format "%s\t%s\t%s\t%.1f" $instance $port $kind $margin]
       incr timed($kind)
       if {$worst($kind) eq "" || $margin < [lindex $worst($kind) 0]} {
         set worst($kind) [list $margin [get_full_name $pin]]
@@ -218,6 +359,7 @@ foreach instance $::env(FLAT_BANK_INSTANCES) {
   }
 }
 close $file
+close $ports_file
 
 section $report end
 puts "flat_timing: report in $report"
