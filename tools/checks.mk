@@ -98,7 +98,10 @@ scan-shift:
 	$(call passed,$(SCAN_BUILD)/sim.log,SCAN SHIFT PASS)
 
 # Flat timing of the final netlists with extracted parasitics
-# {corner} and {mode} in the paths are filled in for each session.
+# {corner} and {mode} in the paths are filled in for each session. Every
+# driver without parasitics must be one with no wire to annotate, and every
+# memory needs FLAT_MACRO_SLACK ps of setup slack into and out of it in func
+# at the slow corner.
 # Keep laypnr as the timer. sta also runs the script, but it leaves the flops
 # behind a clock gate untimed once test_mode holds the gate's test enable at 1,
 # which hides shift-mode hold paths.
@@ -110,6 +113,8 @@ FLAT_SDC ?= $(ROOT)/flow/constraints/rlcrx_{mode}.sdc
 FLAT_BANK_SDC ?= $(ROOT)/flow/constraints/rlcrx_bank_{mode}.sdc
 FLAT_MODES ?= func mbist shift
 FLAT_CORNERS ?= slow fast
+FLAT_MACRO_SLACK ?= 60
+FLAT_MACRO_COUNT ?= 34
 FLAT_OPTIONS ?=
 
 flat-timing:
@@ -117,4 +122,5 @@ flat-timing:
 	  --top $(FLAT_TOP) --top-netlist $(TOP_FINAL_NETLIST) --bank-netlist $(BANK_FINAL_NETLIST) \
 	  --top-spef '$(FLAT_TOP_SPEF)' --bank-spef '$(FLAT_BANK_SPEF)' --sdc '$(FLAT_SDC)' --bank-sdc '$(FLAT_BANK_SDC)' \
 	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) --timeout $(CHECK_TIMEOUT) \
+	  --macro-slack $(FLAT_MACRO_SLACK) --macro-count $(FLAT_MACRO_COUNT) \
 	  --out $(CHECKS_BUILD)/flat-timing $(FLAT_OPTIONS)
