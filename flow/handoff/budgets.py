@@ -148,9 +148,24 @@ def flat_margins(path, instances):
     return margins, untimed
 
 
-def port_of(pin):
-    name = pin.split('/', 1)[1]
-    return re.sub(r'\[\d+\]$', '', name)
+def port_margins(path, instances):
+    """{instance: {(pin, kind): margin}} from the flat timing check's pin table."""
+    if not Path(path).is_file():
+        raise BudgetError(f'no pin table {path}')
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split('\t') != ['instance', 'port', 'kind', 'margin_ps']:
+        raise BudgetError(f'{path}: no header')
+    margins = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split('\t')
+        if len(fields) != 4 or not re.fullmatch(NUMBER, fields[3]):
+            raise BudgetError(f'{path}:{number}: cannot read "{line}"')
+        instance, pin, kind, margin = fields
+        margins.setdefault(instance, {})[(pin, kind)] = float(margin)
+    for instance in instances:
+        if instance not in margins:
+            raise BudgetError(f'{path}: no pin of {instance}')
+    return margins
 
 
 def bit_ranges(bits):
@@ -276,15 +291,24 @@ def main():
             except BudgetError as error:
                 failures.append(str(error))
                 continue
+            try:
+                pin_margins = port_margins(path.with_suffix('.ports.tsv'), args.instances)
+            except BudgetError as error:
+                failures.append(str(error))
+                continue
             for instance in args.instances:
                 sessions += 1
                 for kind, (margin, pin) in margins[instance].items():
                     where = f'{pin} {corner}'
                     if kind not in bound or margin < bound[kind][0]:
                         bound[kind] = (margin, where)
-                    key = (port_of(pin), kind)
+                    listed = min(value for (name, listed_kind), value in pin_margins[instance].items() if listed_kind == kind)
+                    if abs(listed - margin) > 0.05:
+                        failures.append(f'{path}: {instance} {kind} worst {margin:.1f} ps, its pin table {listed:.1f} ps')
+                for (pin, kind), margin in pin_margins[instance].items():
+                    key = (re.sub(r'\[\d+\]$', '', pin), kind)
                     if key not in measured or margin < measured[key][0]:
-                        measured[key] = (margin, where)
+                        measured[key] = (margin, f'{instance}/{pin} {corner}')
                 for pin in untimed_pins.get(instance, ()):
                     counts = untimed.setdefault(re.sub(r'\[\d+\]$', '', pin), {})
                     counts[pin] = counts.get(pin, 0) + 1
@@ -304,16 +328,11 @@ def main():
                 'min_budget_ps': f'{budgets[port]["min"]:g}',
                 'reference': f'mean {args.clock} arrival at the bank registers',
             }
-            # The check names only the worst pin of each kind in each
-            # placement, so a port's own worst margin lies between the worst
-            # of its kind and the lowest margin named at the port.
             pins = untimed.get(port, {})
-            never_timed = len(pins) == width and all(count == sessions for count in pins.values())
             for label, kind in (('setup', setup_kind), ('hold', hold_kind)):
                 value = measured.get((port, kind))
-                row[f'{label}_margin_at_least_ps'] = '' if never_timed else f'{bound[kind][0]:.1f}'
-                row[f'{label}_margin_at_most_ps'] = f'{value[0]:.1f}' if value else ''
-                row[f'{label}_margin_at_most_where'] = value[1] if value else ''
+                row[f'{label}_margin_ps'] = f'{value[0]:.1f}' if value else ''
+                row[f'{label}_margin_where'] = value[1] if value else ''
             if pins:
                 scope = 'every placement and corner' if all(count == sessions for count in pins.values()) \
                     else 'some placements or corners'
