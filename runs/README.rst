@@ -230,3 +230,14 @@ before the clock tree.
      - 0 router; top deck 0
      - top 69,128, SLVT 12.1%; IR 1.72% VDD, 1.78% VSS; top SIGNOFF PASS, 29 checks, figures recorded
      - ``r19_top_power_grid_signoff.rst``
+   * - R21
+     - 4257d10, branch margins-eco (7c2af4d, e4c58fd, d75b892)
+     - rlcrx
+     - routed trials through the ECO stage, flat timing; sign-off's timing groups on trial 4
+     - +7.4 (flat, R19 layout); +33.6 (flat, trial 4)
+     - 0
+     - +7.5 (flat, FF); +10.2 (flat, trial 4)
+     - 0; 6 places with estimates from the rules at the clock tree (stopped)
+     - 0 router
+     - trial 4: top 68,160, SLVT 4.4%; least bank budget margin +21.3 ps; sign-off's timing groups pass (setup +30.2, hold +12.7); on the branch only
+     - ``r21_top_margin_causes.rst``
