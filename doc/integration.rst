@@ -3,7 +3,7 @@ Chip integration
 
 Quilcene-RLCRX is the RLC acknowledged-mode receive reassembly engine of a 5G NR handset modem. You take it as one hard block, ``rlcrx``, built in ASAP7 for 850 MHz (1.176 ns) at SS, 0.63 V and 100 C. Eight hardened reassembly banks (``rlcrx_bank``) stand in four rows on either side of a north-south spine. The spine holds the MAC lanes, the segment crossbar, the window scanner with its two register files, the STATUS builder, the delivery arbiter, the register block, the MBIST sequencer and the three stages of a through bus that belongs to another block. Segment descriptors enter at the south edge, deliveries and STATUS PDUs leave at the north edge, and the register and test ports come in from the west.
 
-Both levels are signed off. The top passed its whole sign-off in run R19, and the bank passed in R16 and again in R17 on a rebuild. Runs are named as in the project's table of runs. The protocol is described in the specification, and the ports, formats and registers in the Interface document. This guide covers what you need to place, supply, clock, constrain and test the block.
+Both levels are signed off. Release 1.0 comes from run R20, one ``make signoff`` with the release bars from a clean checkout, in which both levels passed sign-off and every project check passed. Its layouts are those of R17 (bank) and R19 (top), so figures below that name R17 or R19 hold for release 1.0 too. Runs are named as in the project's table of runs. The protocol is described in the specification, and the ports, formats and registers in the Interface document. This guide covers what you need to place, supply, clock, constrain and test the block.
 
 Outline
 -------
@@ -450,15 +450,15 @@ Hand-off views
 * Liberty for each corner
 * netlists and SPEF
 * an SDC for each mode
-* the bank budgets, as a table and as an SDC
+* the bank budgets, as a table with the worst margin of each port in the eight placements, and as an SDC for each mode
 * the scan chain map and the MBIST map
 * a manifest
 
 Known limits
 ------------
 
-* The SRAM and register-file views are typical only and carry a 10% derate. Figures on macro paths are therefore estimates. The banks' SRAM paths have +106.2 ps in and +338.1 ps out (R13). The paths into the register files have +66.0 ps against the 60 ps target in the flow's timer (R19).
-* Setup margins are thinner than in R17. Flat timing gives +7.4 ps in ``func`` and ``mbist`` at SS, on a path from the AXI slave to the register block in the middle of the spine, and shift hold is +4.0 ps at SS (R19).
+* The SRAM and register-file views are typical only and carry a 10% derate. Figures on macro paths are therefore estimates. In the flat timing of R20, every one of the 34 macros keeps at least 60 ps: the banks' SRAM paths have +106.2 ps in and +338.1 ps out, and the register files +66.0 ps in and +443.8 ps out.
+* Some margins are thin. Flat timing gives +7.4 ps in ``func`` and ``mbist`` at SS, on a path from the AXI slave to the register block in the middle of the spine, and shift hold is +4.0 ps at SS (R20). Their causes are known, and a later release is expected to raise them (R21).
 * The IR figures at the banks depend on the segmented supply pins of the bank's abstract (see Supplies and bumps). The analysis is static, with ideal supplies at the bumps, and no dynamic drop was measured.
 * The spine has 27,556 cells against the planned 17,000, inside the limit of 34,000. The four-lane RX_Next_Highest tracking and the 512-bit search of the window scanner are the largest parts.
 * Two mutants of the bank survive, each explained in R12. One is equivalent, and the other, in the interval merge, changes only shifts that sorted intervals never take.

@@ -230,6 +230,17 @@ before the clock tree.
      - 0 router; top deck 0
      - top 69,128, SLVT 12.1%; IR 1.72% VDD, 1.78% VSS; top SIGNOFF PASS, 29 checks, figures recorded
      - ``r19_top_power_grid_signoff.rst``
+   * - R20
+     - 4257d10
+     - rlcrx_bank, rlcrx
+     - one clean ``make signoff RELEASE=1`` from a fresh clone: both levels to GDS, both whole sign-offs with the release bars, every project check; ``make handoff``
+     - +30.6 (top, sign-off); +7.4 (flat)
+     - 0
+     - +11.0 (top, FF); +4.0 (flat, shift)
+     - 0
+     - 0 router; DRC 0 at both levels
+     - cells 218,832; SIGNOFF PASS on both levels (28 and 29 checks), record 17 of 17; 4 h 03 min
+     - ``r20_closure_release.rst``
    * - R21
      - 4257d10, branch margins-eco (7c2af4d, e4c58fd, d75b892)
      - rlcrx
