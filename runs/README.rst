@@ -252,3 +252,14 @@ before the clock tree.
      - 0 router
      - trial 4: top 68,160, SLVT 4.4%; least bank budget margin +21.3 ps; sign-off's timing groups pass (setup +30.2, hold +12.7); on the branch only
      - ``r21_top_margin_causes.rst``
+   * - R22
+     - 8205f84 (0e592bc with branch margins-eco)
+     - rlcrx_bank, rlcrx
+     - clean ``make signoff RELEASE=1`` from a fresh clone; top sign-off running when recorded
+     - +33.6 (flat, func); +21.6 (flat, mbist)
+     - 0
+     - +10.2 (flat, FF); +10.2 (flat, shift)
+     - 0
+     - top deck 0 (sign-off drc passed)
+     - top 68,160, SLVT 4.36%; bank SIGNOFF PASS; every project check passed; least bank budget margin +21.3
+     - ``r22_margins_merge.rst``

@@ -76,7 +76,12 @@ Open, and weaknesses found on the way:
   gives setup +33.6 ps, hold +10.2 ps, shift hold +10.2 ps, macro paths
   +81.0 ps and a least bank budget margin of +21.3 ps, and sign-off's
   eight timing groups pass on it (setup +30.2 ps, hold +12.7 ps). It has
-  had no whole sign-off, so it is not on the main line.
+  had no whole sign-off, so it is not on the main line. A clean `make
+  signoff` of the merge (R22) rebuilt that layout exactly, passed the
+  bank's sign-off and every project check, and passed every group of the
+  top's sign-off that had ended when it was recorded; its record check is
+  expected to fail, since the top's cell area is 4.5% below the recorded
+  figures, so the merge waits for a whole run with `--record`.
 - The `axi_clk` delay chain is sized at the slow corner only, so the
   `axi_clk` registers are clocked 35 ps ahead of `clk` at the fast corner,
   which costs the crossing about eight hold buffers even on the branch.
