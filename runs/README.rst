@@ -255,7 +255,7 @@ before the clock tree.
    * - R22
      - 8205f84 (0e592bc with branch margins-eco)
      - rlcrx_bank, rlcrx
-     - clean ``make signoff RELEASE=1`` from a fresh clone; top sign-off running when recorded
+     - clean ``make signoff RELEASE=1`` from a fresh clone; top SIGNOFF FAIL on the record check alone (cell area 4.5% below R19's record)
      - +33.6 (flat, func); +21.6 (flat, mbist)
      - 0
      - +10.2 (flat, FF); +10.2 (flat, shift)

@@ -32,8 +32,8 @@ Steps
      - 121
      - 0
    * - top-signoff (14 jobs)
-     - running when this record was written
-     -
+     - 12,900
+     - 1, SIGNOFF FAIL on record only
 
 The bank is that of R17 and R20 (18,713 cells, setup +29.5 ps, hold
 +6.5 ps, record 17 of 17). The top is the layout of trial 4 of R21: 68,160
@@ -64,8 +64,8 @@ all 3,816 bank-boundary nets are annotated on both sides. The chains (36,
 1,001 to 1,352 flops), the SLVT shares, the top's floorplan, the routed
 bank's utilization, the scan shift and both reset checks passed.
 
-Top sign-off, so far
---------------------
+Top sign-off
+------------
 
 .. code-block:: text
 
@@ -78,13 +78,21 @@ Top sign-off, so far
    PASS  ir           2 of 2 items passed, 7575 s
    PASS  slack        54 of 54 items passed, 8076 s
    PASS  corners      14 of 14 items passed, 8076 s
+   PASS  sdc          30 of 30 items passed, 11238 s
+   PASS  routing      6 of 6 items passed, 12879 s
+   FAIL  record       16 of 17 items passed, 0 s
+   figures: ... cell_area_um2=8514 wire_length_um=2.0771e+06 power_mw=244.73 period_ns=1.176 setup_slack_ns=0.030163 hold_slack_ns=0.01269 ...
+   SIGNOFF FAIL rlcrx (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Every group that had ended passed; the IR report gives 1.78% and 1.71% as
-its two worst drops. The record check compares the run's main figures with
+Every group but the record check passed; the IR report gives 1.78% and
+1.71% as its two worst drops, power is 244.73 mW (245.43 in R20), setup
++30.2 ps and hold +12.7 ps. The record check compares the run's main figures with
 ``runs/signoff.csv`` (R19) within 2%. The top's standard-cell area on the
 final database is 8,514 um2, read with the layout tool, against 8,911 um2
 recorded, 4.5% less, since the top has 968 fewer cells and far fewer SLVT
-cells; the record check is therefore expected to fail, and the figures
-would then have to be recorded again in a whole run with ``--record``. The
+cells. The record check failed on that figure alone, as expected
+(``fail cell_area_um2: 8514, recorded as 8911.1 (within 178)``), so the
+run is SIGNOFF FAIL, and the figures have to be recorded again in a whole
+run with ``--record``, with this record as the reason. The
 main line keeps the R20 layout and release 1.0 until a whole run of the
 merge gives SIGNOFF PASS.

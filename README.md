@@ -79,9 +79,9 @@ Open, and weaknesses found on the way:
   had no whole sign-off, so it is not on the main line. A clean `make
   signoff` of the merge (R22) rebuilt that layout exactly, passed the
   bank's sign-off and every project check, and passed every group of the
-  top's sign-off that had ended when it was recorded; its record check is
-  expected to fail, since the top's cell area is 4.5% below the recorded
-  figures, so the merge waits for a whole run with `--record`.
+  top's sign-off but the record check, which failed because the top's cell
+  area is 4.5% below the recorded figure; the merge waits for a whole run
+  with `--record`.
 - The `axi_clk` delay chain is sized at the slow corner only, so the
   `axi_clk` registers are clocked 35 ps ahead of `clk` at the fast corner,
   which costs the crossing about eight hold buffers even on the branch.
