@@ -273,10 +273,11 @@ ci-early: ci-top-inputs
 # sign-off beside the top's build and the project's checks on the final
 # netlists, then the top's sign-off. It pins every job and thread count and
 # writes the time of each step to build/closure/steps.tsv. RELEASE=1 adds the
-# release bars to both sign-off runs.
+# release bars to both sign-off runs, and RECORD=1 renews runs/signoff.csv.
 PROJECT_CHECKS := $(BANK)-check-final final-checks xcheck-rtl xcheck-netlist scan-shift flat-timing
 RELEASE ?= 0
+RECORD ?= 0
 .PHONY: signoff
 signoff:
-	PROJECT_CHECKS="$(PROJECT_CHECKS)" RELEASE=$(RELEASE) MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" \
+	PROJECT_CHECKS="$(PROJECT_CHECKS)" RELEASE=$(RELEASE) RECORD=$(RECORD) MAKE="$(MAKE)" SIGNOFF="$(SIGNOFF)" \
 	  bash $(ROOT)/flow/scripts/signoff_all.sh

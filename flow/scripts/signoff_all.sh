@@ -13,7 +13,9 @@
 # then TOP_JOBS = 14 alone. Any failure stops the run with a non-zero exit;
 # a sign-off verdict other than SIGNOFF PASS is a failure. The time of each
 # step goes to $STEPS_DIR/steps.tsv, each step's output to $STEPS_DIR/NAME.log.
-# RELEASE=1 adds the release bars to both sign-off runs.
+# RELEASE=1 adds the release bars to both sign-off runs. RECORD=1 makes both
+# runs renew their rows of runs/signoff.csv, for a change that moves the main
+# figures; commit the file afterwards.
 set -u -o pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -25,12 +27,14 @@ CHECK_THREADS=4
 BANK_JOBS=6
 TOP_JOBS=14
 RELEASE=${RELEASE:-0}
+RECORD=${RECORD:-0}
 STEPS_DIR=build/closure
 SIGNOFF_OUT=build/signoff
 PROJECT_CHECKS=${PROJECT_CHECKS:?the project checks to run}
 
-RELEASE_FLAG=""
-[ "$RELEASE" = 1 ] && RELEASE_FLAG="--release"
+SIGNOFF_FLAGS=""
+[ "$RELEASE" = 1 ] && SIGNOFF_FLAGS="--release"
+[ "$RECORD" = 1 ] && SIGNOFF_FLAGS="$SIGNOFF_FLAGS --record"
 
 mkdir -p "$STEPS_DIR"
 STEPS="$STEPS_DIR/steps.tsv"
@@ -58,7 +62,7 @@ step() {
 # passes the step
 signoff_step() {
   local name=$1 config=$2 out=$3 jobs=$4
-  step "$name" "$SIGNOFF" run "$config" --out "$out" -j "$jobs" $RELEASE_FLAG || return 1
+  step "$name" "$SIGNOFF" run "$config" --out "$out" -j "$jobs" $SIGNOFF_FLAGS || return 1
   if ! tail -n 3 "$STEPS_DIR/$name.log" | grep -q '^SIGNOFF PASS'; then
     echo "$name: the verdict is not SIGNOFF PASS:"
     tail -n 3 "$STEPS_DIR/$name.log"
@@ -78,7 +82,7 @@ step bank-build $MAKE bank rlcrx_bank-spef rlcrx_bank-images THREADS=$LAYOUT_THR
 # The bank's sign-off runs in a process group of its own, so that a failure
 # elsewhere can stop it with all its tools.
 setsid bash -c "$(declare -f step signoff_step); STEPS_DIR=$STEPS_DIR; STEPS=$STEPS; \
-  SIGNOFF=$SIGNOFF; RELEASE_FLAG='$RELEASE_FLAG'; \
+  SIGNOFF=$SIGNOFF; SIGNOFF_FLAGS='$SIGNOFF_FLAGS'; \
   signoff_step bank-signoff signoff/rlcrx_bank.toml $SIGNOFF_OUT/rlcrx_bank $BANK_JOBS" &
 BANK_PID=$!
 
