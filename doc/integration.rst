@@ -366,7 +366,7 @@ Each bank has a March C- controller for its four SRAMs, and the spine's sequence
      - RO
      - m = 0 to 33. 31 fail, 7:0 first failing address.
 
-For bank b, macro 4b is the tag, 4b+1 the low intervals, 4b+2 the high intervals and 4b+3 the bitmap. Macros 32 and 33 are the register files ``u_rf0`` and ``u_rf1``. As an example, the testbench arms a bit of ``u_rf0`` stuck at 0 in word 21 and expects MBIST_RESULT[32] to read 0x8000_0015.
+For bank b, macro 4b is the tag, 4b+1 the low intervals, 4b+2 the high intervals and 4b+3 the bitmap. Macros 32 and 33 are the register files ``u_rf0`` and ``u_rf1``. A macro with a single stuck bit reports that bit's word, because March C- first reads the opposite value there (element 1 for a bit stuck at 1, element 2 for a bit stuck at 0). For example, with bit 97 of word 201 of bank 5's high intervals stuck at 1, MBIST_RESULT[22] reads 0x8000_00C9, STATUS bit 5 is 0 and the other 33 results read 0.
 
 A run ends in under 3,000 cycles. It took 2,575 cycles in the testbench and on the final netlist (R16). If a controller has not reported 2,990 cycles after the start, the sequencer ends the run and marks that controller's macros as failed. A start written while ``mbist_mode`` is 0 or while a run is in progress is ignored. If ``mbist_mode`` falls during a run, the run is abandoned and STATUS bit 4 stays 0. The register block answers an AXI request in its second ``clk`` cycle. The full register map is in the Interface document (Registers).
 
@@ -435,7 +435,7 @@ The block is signed off in three modes (``func``, ``mbist``, ``shift``) at SS, T
      - +4.0 ps (SS)
      - R19
    * - Bank budgets in all eight placements, least margin
-     - +28.8 ps (bank 0 output hold, SS)
+     - +28.8 ps (bank 0 output setup, SS)
      -
      - R19
 

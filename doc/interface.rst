@@ -101,7 +101,7 @@ Top ports
      - in, out, in, in
      -
      - west
-     - AXI4-Lite write data. Byte strobes apply to RW registers.
+     - AXI4-Lite write data. Byte strobes apply to RW registers. CTRL and REEST act only when the strobe of byte 0 is set.
    * - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp[1:0]``
      - out, in, out
      -
@@ -190,9 +190,9 @@ PDCP descriptor (64 bits)
    * - 16:5
      - SN
    * - 32:17
-     - SDU length, the SO plus length of the last segment, or the length of a whole SDU
+     - SDU length, the SO plus length of the last segment, or the length of a whole SDU. 0 stands for 65,536 bytes.
    * - 63:33
-     - SDU L2 base address, the address of the segment with SO 0
+     - SDU L2 base address, the address of the segment with SO 0, or of the last merged segment with SO 0 if SO 0 arrived more than once
 
 Deliveries are out of order, each completed SDU exactly once, on either port.
 
@@ -246,7 +246,7 @@ A report costs 3 bytes of ``ul_budget`` for the header and, for each NACK entry,
 Registers
 ---------
 
-The address is a 12-bit byte address and every register is 32 bits wide. The register block answers a request in its second ``clk`` cycle, because the addressed MBIST result is selected in a cycle of its own. Reserved bits read as zero. Writes to RO registers and reads of WO registers return OKAY and have no effect (reads return zero). Any address outside the map returns SLVERR. Counters wrap at 2\ :sup:`32` and clear on a core reset.
+The address is a 12-bit byte address and every register is 32 bits wide. The register block answers a request in its second ``clk`` cycle, because the addressed MBIST result is selected in a cycle of its own. Reserved bits read as zero. Writes to RO registers and reads of WO registers return OKAY and have no effect (reads return zero). Any address outside the map, or not a multiple of 4, returns SLVERR. Counters wrap at 2\ :sup:`32` and clear on a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -266,12 +266,12 @@ The address is a 12-bit byte address and every register is 32 bits wide. The reg
      - STATUS
      - RO
      -
-     - 0 init_busy, 1 reest_busy, 2 mbist_mode, 3 mbist_running, 4 mbist_done, 5 mbist_pass
+     - 0 init_busy (also 1 while ``mbist_mode`` is 1), 1 reest_busy, 2 mbist_mode, 3 mbist_running. 4 mbist_done and 5 mbist_pass keep the last run's result until the next start or core reset.
    * - 0x008
      - CTRL
      - WO
      -
-     - 0 mbist_start (acts only while ``mbist_mode`` = 1), 1 status_request (a STATUS PDU for BEARER_SEL)
+     - 0 mbist_start (acts only while ``mbist_mode`` = 1), 1 status_request (a STATUS PDU for BEARER_SEL, ignored in MBIST mode)
    * - 0x00C
      - BEARER_EN
      - RW
@@ -296,7 +296,7 @@ The address is a 12-bit byte address and every register is 32 bits wide. The reg
      - REEST
      - RW
      -
-     - Write 4:0 bearer to start a re-establishment. Read 31 busy.
+     - Write 4:0 bearer to start a re-establishment (ignored in MBIST mode). Read 31 busy, 30:0 zero.
    * - 0x020
      - BEARER_SEL
      - RW
@@ -351,11 +351,11 @@ The address is a 12-bit byte address and every register is 32 bits wide. The reg
      - MBIST_RESULT[m]
      - RO
      - 0
-     - m = 0 to 33. 31 fail, 7:0 first failing address.
+     - m = 0 to 33. 31 fail, 7:0 first failing address, zero for a passing macro.
 
 Macro m is, for bank b, 4b tag, 4b+1 intervals low, 4b+2 intervals high and 4b+3 bitmap. Macros 32 and 33 are the spine register files ``u_rf0`` and ``u_rf1``. A bank macro's failing address is read from the bank's own controller, which holds it until the next start or core reset.
 
-A counter can lag the event it counts by up to four cycles, because the pulses are registered on their way to the register block. Counters are exact once the block has been idle for eight cycles.
+A counter can lag the event it counts by up to four cycles, because the pulses are registered on their way to the register block. Counters are exact once the block has been idle for eight cycles. Events in the cycles between ``mbist_mode`` rising and the functional reset may go uncounted.
 
 Modes and resets
 ----------------
@@ -393,7 +393,7 @@ Modes and resets
      - AXI port
    * - ``rst_n`` low
      - Every core flop with a reset is reset. ``mac_ready``, ``pdcp_valid`` and ``ul_valid`` go low within four cycles and stay low through the initialization sweep. Undelivered segments, queued deliveries and STATUS beats are discarded. Counters clear and configuration registers return to their reset values.
-     - ``s_axi_awready`` and ``s_axi_arready`` are low while the core reset or the sweep lasts. A request already handed to the core completes when the core reset ends, so a write in flight lands on the reset values.
+     - ``s_axi_awready`` and ``s_axi_arready`` are low from the sixth ``clk`` cycle after ``rst_n`` falls until the sweep ends. A request already handed to the core completes when the core reset ends. A write taken before ``rst_n`` falls may be undone by the reset, even when its response comes after the reset. One taken after ``rst_n`` falls lands on the reset values.
    * - ``axi_rst_n`` low
      - Unaffected. Configuration lives in the core domain.
      - Protocol state is cleared. ``s_axi_bvalid`` and ``s_axi_rvalid`` go low and a transaction in flight is abandoned without a response. A write that had already been handed to the core still takes effect.
@@ -437,7 +437,7 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - A re-establish command against traffic of that bearer
      - From the cycle after the REEST write is taken, ``mac_ready`` is low on all lanes, for every bearer. Descriptors accepted before then are processed, and their deliveries and STATUS PDUs go out. The sweep runs when the pipeline is drained, and then ``mac_ready`` rises. Descriptors accepted afterwards meet the initial state. REEST bit 31 reads 1 from the write until ``mac_ready`` is released. A REEST write while bit 31 is 1 is ignored with OKAY.
    * - A re-establish command against a STATUS request
-     - A status_request already taken is answered before the sweep. One written while REEST bit 31 is 1 is answered after the sweep, from the initial state.
+     - A status_request already taken is answered before the sweep, unless t-StatusProhibit holds it, in which case the sweep drops it. One written while REEST bit 31 is 1 is answered after the sweep, from the initial state.
    * - AXI read and write of one register
      - One request is served at a time. When read and write addresses are valid in the same cycle, the read is served first and returns the old value. A read issued after the write response returns the new value.
    * - AXI read of a counter as it counts
@@ -488,8 +488,8 @@ Bank partition ports
      - Bank number, tied at the top
    * - ``seg_valid``, ``seg_desc``
      - in
-     - 1, 82
-     - A segment, in the MAC descriptor format without its poll bit (address at 81:51)
+     - 1, 83
+     - A segment, in the MAC descriptor format without its reserved bits (poll at 51, address at 82:52)
    * - ``seg_credit``
      - out
      - 1
@@ -534,6 +534,10 @@ Bank partition ports
      - out
      - 1 each
      - One pulse for each dropped segment
+   * - ``verdict_valid``, ``verdict_bearer``, ``verdict_sn``, ``verdict_placed``, ``verdict_poll``
+     - out
+     - 1, 5, 12, 1, 1
+     - Verdict on every segment, in the cycle after M2. Placed is 0 for a dropped segment and for one whose bytes the slot already held, unless it brings the last-segment mark. Poll is the segment's own poll bit.
    * - ``reest_valid``, ``reest_bearer``
      - in
      - 1, 5

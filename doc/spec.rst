@@ -26,7 +26,7 @@ Formats
 
 The MAC descriptor carries bearer, SN, SI, SO, length, the poll bit and the L2 address of the segment's first byte. The PDCP descriptor carries bearer, SN, SDU length and the SDU's L2 base address. A STATUS PDU leaves the block as one 64-bit beat per NACK_SN, with its E1, E2 and E3 flags, SOstart, SOend and NACK range, and then a header beat with bearer, ACK_SN and the number of NACK beats, marked with ``ul_last``. The header comes last because ACK_SN depends on where the report had to stop, and the uplink MAC places it first when it builds the PDU. Bit positions of all three formats are in the interface document.
 
-Inside a bank, a segment is the MAC descriptor without its poll bit (82 bits). The poll bit goes from the lane to the window scanner only.
+Inside a bank, a segment is the MAC descriptor without its reserved bits (83 bits). The poll bit travels with the segment, so that the bank's verdict on a segment also tells the window scanner whether the segment carried a poll.
 
 Units
 -----
@@ -38,7 +38,7 @@ Units
    * - Unit
      - Function
    * - ``lane_in`` (4)
-     - Lane input register of two entries, which takes every pushed descriptor, drops one that fails its checks a cycle later and offers both entries to the crossbar, and a report of each good SN and poll bit to ``win_scan`` from registers of its own
+     - Lane input register of two entries, which takes every pushed descriptor, drops one that fails its checks a cycle later and offers both entries to the crossbar, and a report of each good SN to ``win_scan`` from registers of its own
    * - ``seg_xbar``
      - A credit counter for each bank's input FIFO, at most one grant a bank and one a lane each cycle with rotating lane priority, the four lane registers, and a per-bank selection fed straight from them
    * - ``win_scan``
@@ -137,9 +137,12 @@ Checks in M1 are made in this order, and the first that applies decides:
 #. A whole SDU (SI 00) completes at once. It frees the slot if the slot holds the same SN and leaves any other slot content alone.
 #. A segment whose slot is valid with another SN[11:6] is dropped (``drop_conflict``). The peer retransmits it after a NACK.
 #. A segment whose merge would need more than ``INTERVALS`` intervals is dropped (``drop_conflict``).
+#. A segment whose bytes one interval already holds, and that brings no new last-segment mark, is discarded without a write or a count (TS 38.322 section 5.2.3.2.2).
 #. Otherwise the segment is merged, claiming the slot if it is free. The SDU is complete when one interval covers bytes 0 to length − 1 and the last segment has been seen.
 
 On completion the slot is freed, the hole flag cleared, the bitmap bit set and a delivery pushed. The bank holds issue when its delivery FIFO could not take the deliveries of the segments already in the pipeline.
+
+In the cycle after M2 the bank reports its verdict on every segment to ``win_scan``, with bearer, SN, the segment's poll bit and whether the segment was placed in the reception buffer.
 
 Deliveries
 ~~~~~~~~~~
@@ -171,7 +174,7 @@ Hole flags
 
 Each bank keeps a hole flag for each of its 256 slots, written by M2. For a merged segment of a partial SDU the flag is set when the SDU has a missing byte below its highest received byte (more than one interval, or a first interval that does not start at 0), and cleared otherwise. The flag is cleared when the slot is freed or swept.
 
-A bank reports (bearer, SN, flag) in two cases. After M2 merges a segment of a partial SDU whose SN equals the bank's mirrored RX_Next, it reports the new flag. When it receives an RX_Next broadcast for an SN that it owns, it reports that slot's flag one or two cycles later. A merge report takes the report register first, and a broadcast report is then sent the next cycle and samples the flag then, so the last report always carries the latest flag.
+A bank reports (bearer, SN, flag) in two cases. After M2 places a segment of a partial SDU whose SN equals the bank's mirrored RX_Next, it reports the new flag. When it receives an RX_Next broadcast for an SN that it owns, it reports that slot's flag one or two cycles later. A merge report takes the report register first, and a broadcast report is then sent the next cycle and samples the flag then, so the last report always carries the latest flag.
 
 Broadcasts are at least 12 cycles apart. For 12 cycles after a broadcast ``win_scan`` takes reports of its bearer only for the new RX_Next, and until that report arrives the bearer's hole flag counts as unknown. At other times every report is of the current RX_Next, because a bank reports only the SN equal to its mirror. Hole reports serve t-Reassembly's start and stop rules in place of gap reads, and the restart question after an expiry is the only gap read not made for a STATUS walk.
 
@@ -180,7 +183,7 @@ If the slot holds another SN that shares it, the report carries that SN's flag. 
 Window scanner
 --------------
 
-``win_scan`` holds RX_Next and RX_Next_Highest of all bearers in flops, and the rest of each bearer's state in the two register files, one word a bearer in each. It receives the lane reports, the completion reports of ``dlv_arb`` and the hole reports of the banks.
+``win_scan`` holds RX_Next and RX_Next_Highest of all bearers in flops, and the rest of each bearer's state in the two register files, one word a bearer in each. It receives the lane reports, the completion reports of ``dlv_arb`` and the hole reports and verdicts of the banks.
 
 Bearer state is read and written by operations, issued one every three cycles. An operation registers its address, reads both register files, registers the read data, and computes and writes back the new words. The next read edge follows the write edge, so no write needs forwarding. A slot goes to the scan engine first, then to a t-Reassembly restart, a sent STATUS report, a STATUS trigger and a poll, in that order. A slot that none of them needs visits a bearer. A broadcast or a hole report marks its bearer for the next free slot once its hole flag is known, and these visits alternate with a round-robin sweep over all 32 bearers.
 
@@ -205,7 +208,9 @@ Bearer state is read and written by operations, issued one every three cycles. A
      - t-StatusProhibit running
    * - 40
      - t-Reassembly running
-   * - 45:41
+   * - 41
+     - further deferred polls between lower and upper
+   * - 45:42
      - zero
 
 .. list-table:: ``u_rf1`` word (46 bits)
@@ -223,18 +228,18 @@ Bearer state is read and written by operations, issued one every three cycles. A
 Lane reports
 ~~~~~~~~~~~~
 
-``lane_in`` reports each good SN in the cycle after its push. A report of SN x for a bearer whose window holds x raises RX_Next_Highest to x + 1 when x ≥ RX_Next_Highest, and marks the bearer for the start rule at its next visit. When several lanes report one bearer in a cycle, the highest SN in the window counts. A report of an SN outside the window is ignored. The bank may still drop the segment as a duplicate or a conflict, which then looks like a lost segment and starts t-Reassembly as one would.
+``lane_in`` reports each good SN in the cycle after its push. A report of SN x for a bearer whose window holds x raises RX_Next_Highest to x + 1 when x ≥ RX_Next_Highest. When several lanes report one bearer in a cycle, the highest SN in the window counts. A report of an SN outside the window is ignored. When the bank's verdict says that the segment was placed in the reception buffer, the bearer is marked for the start rule at its next visit. A duplicate, a segment that adds no byte and a dropped segment leave the start rule alone, although a slot conflict or interval overflow at or above RX_Next_Highest has raised RX_Next_Highest.
 
 Scans
 ~~~~~
 
 The scanner judges every completion against its own state, never against a bank's mirror. A completion equal to RX_Next queues a scan from RX_Next. Any completion of the bearer while RX_Highest_Status lies above RX_Next queues a scan from RX_Highest_Status. RX_Highest_Status is in a register file, out of reach of the completion ports, so a flag per bearer, written at the end of every scan, stands in for the comparison with it. A scan that finds nothing new leaves the state as it was. Completions queue their scans also while a scan of the bearer runs, and a completion of the bearer that arrives after a scan's start operation marks that scan pending, so it runs again when it ends.
 
-One engine serves the scans. A re-establishment goes first, then a block query of the STATUS builder, then a t-Reassembly expiry, and then the queued scans in round-robin order over the bearers.
+One engine serves the scans of all bearers. A re-establishment goes first, then a block query of the STATUS builder, then a t-Reassembly expiry, and then the queued scans in round-robin order over the bearers. RX_Next can therefore lag a completion. When the RX_Next SDUs of 32 bearers complete in one burst, RX_Next moves up to about 1,300 cycles late.
 
 A scan reads the block that holds its start from all eight banks (512 bits) and finds the first SN at or above the start whose bit reads as missing. An SN below the current RX_Next reads as received, whatever its bit holds, and any other SN reads as its bit. The search ends at RX_Next + 2,048, which reads as missing. Bits at or above RX_Next_Highest are clear, because a bit is set only after the lane report of its SN has raised RX_Next_Highest, and every block is cleared before the scan that moved RX_Next past it ends. A scan therefore stops at RX_Next_Highest at the latest without comparing with it.
 
-An RX_Next scan reads block after block until it finds a missing SN. RX_Next then takes that SN and is broadcast once, and the scan clears every block it passed in all eight banks before it ends. A clear is sent no earlier than the cycle after the broadcast, and the broadcast and the clear request pass the same register into the bank, so the bank's mirror has moved before the clear is written. The earlier text stepped RX_Next one block at a time with a broadcast and a clear for each block. A single broadcast is safe, because a block that comes back into the window before its clear holds only SNs that the peer cannot send yet. The peer's transmit window starts at or below the old RX_Next until a STATUS PDU acknowledges more, and the clears end long before the peer can act on a STATUS PDU.
+An RX_Next scan reads block after block until it finds a missing SN. RX_Next then takes that SN and is broadcast once, and the scan clears every block it passed in all eight banks before it ends. A clear is sent no earlier than the cycle after the broadcast, and the broadcast and the clear request pass the same register into the bank, so the bank's mirror has moved before the clear is written. A single broadcast is safe, because a block that comes back into the window before its clear holds only SNs that the peer cannot send yet. The peer's transmit window starts at or below the old RX_Next until a STATUS PDU acknowledges more, and the clears end long before the peer can act on a STATUS PDU.
 
 An RX_Highest_Status scan goes on block by block without clearing. RX_Highest_Status is raised to RX_Next whenever it would lie below it, so it never stays below RX_Next.
 
@@ -243,7 +248,7 @@ t-Reassembly
 
 Timers count ticks of the tick generator, one every TICK_DIV + 1 cycles. A timer started for T ticks expires at the T-th tick after its start, between T − 1 and T tick periods later, and is acted on at the bearer's next visit.
 
-The stop rule of section 5.2.3.2.3 is applied at every visit. The start rule is applied at a visit when the bearer had a lane report, a hole report or an RX_Next move since its last visit and no expiry of the bearer is in hand. Where the rules ask whether SDU RX_Next has a missing byte below its last received byte, ``win_scan`` uses the last hole report for RX_Next, so RX_Next_Status_Trigger = RX_Next + 1 stops the timer only once that report has arrived without a hole. The earlier text applied the stop rule only after a change, at the pace of the sweep. In loss-free in-order traffic RX_Next moved faster than that, and the timer expired after its stop condition had come true.
+The stop rule of section 5.2.3.2.3 is applied at every visit. The start rule is applied at a visit when the bearer had a placed segment, a hole report or an RX_Next move since the rule was last applied and no expiry of the bearer is in hand. An event that meets an expiry in hand waits for the first visit after it. Where the rules ask whether SDU RX_Next has a missing byte below its last received byte, ``win_scan`` uses the last hole report for RX_Next, so RX_Next_Status_Trigger = RX_Next + 1 stops the timer only once that report has arrived without a hole. The stop rule runs at every visit because in loss-free in-order traffic RX_Next can move faster than the sweep, and a timer judged only after a change would expire after its stop condition had come true.
 
 An expiry is taken at a visit when no other expiry is in hand and no hole report of a new RX_Next is due, and otherwise at a later visit. The scan engine then handles it in three steps:
 
@@ -251,22 +256,24 @@ An expiry is taken at a visit when no other expiry is in hand and no hole report
 #. The stop rule is checked against that RX_Next. If it is met, the expiry is dropped and the start rule runs in its place.
 #. Otherwise an RX_Highest_Status scan runs from RX_Next_Status_Trigger (section 5.2.3.2.4), its result becomes RX_Highest_Status, and a STATUS report is triggered.
 
-The timer then restarts when RX_Next_Highest > RX_Highest_Status + 1, or when RX_Next_Highest = RX_Highest_Status + 1 and SDU RX_Highest_Status has a missing byte below its last received byte. When RX_Highest_Status equals RX_Next, the last hole report answers. Otherwise ``win_scan`` asks the owning bank by one gap read, which ``status_build`` makes before it starts another report, and the STATUS report waits for the answer. The earlier text assumed a hole in that case, which could cost a further timer run and STATUS PDU.
+The timer then restarts when RX_Next_Highest > RX_Highest_Status + 1, or when RX_Next_Highest = RX_Highest_Status + 1 and SDU RX_Highest_Status has a missing byte below its last received byte. RX_Next_Highest is taken as it is when the answer below arrives. When RX_Highest_Status equals RX_Next, the last hole report answers. Otherwise ``win_scan`` asks the owning bank by one gap read, which ``status_build`` makes before it starts another report, and the STATUS report waits for the answer.
 
 STATUS builder
 --------------
 
-A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1 for the bearer in BEARER_SEL. A poll of SN x triggers at once when x < RX_Highest_Status or x ≥ RX_Next + 2,048, and is otherwise deferred until RX_Highest_Status passes x (section 5.3.4). A bearer holds two deferred polls, the lowest and the highest, and a poll between them is answered at the latest with the highest. A poll that arrives while ``win_scan`` still holds an earlier one, and every poll after the first in one cycle, triggers at once.
+A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1 for the bearer in BEARER_SEL. A poll of SN x triggers at once when the bank discards its segment as a duplicate, as adding no byte or as outside the window (section 5.2.3.2.2), or when x < RX_Highest_Status, and is otherwise deferred until RX_Highest_Status passes x (section 5.3.4). A segment dropped for a slot conflict or an interval overflow is judged by its SN. ``win_scan`` takes each poll from the bank's verdict on its own segment. It holds up to four polls of placed or conflict-dropped segments until an operation judges them by their SN.
 
-t-StatusProhibit is kept in ``win_scan``'s register files with t-Reassembly and starts when the header beat is accepted. While it runs, triggers are merged into one report, which goes out at the bearer's first visit after the expiry at which the builder is free.
+A bearer keeps its lowest and highest deferred polls and whether another lies between them. When RX_Highest_Status passes the lowest, a report is triggered and the highest becomes the lowest. If another poll lay between them, a report is instead triggered at every later move of RX_Highest_Status until it passes the highest. A poll that finds all four places taken triggers a report at once and is deferred as if polls lay on every SN from RX_Highest_Status to RX_Next_Highest − 1.
+
+t-StatusProhibit is kept in ``win_scan``'s register files with t-Reassembly and starts when the header beat is accepted. While it runs, triggers are merged into one report, which goes out at the bearer's first visit after the expiry at which the builder is free. A trigger that comes before the header of the report in progress is accepted goes out either right after that report or once the t-StatusProhibit that the report starts has expired. Which of the two is free.
 
 ``status_build`` samples ``ul_budget``, RX_Next and RX_Highest_Status when a report starts, and walks the bitmap from RX_Next up to RX_Highest_Status with the scanner's read engine. Every SN below the bearer's current RX_Next reads as received, because its block may have been cleared while ``ul_ready`` held the walk. For each missing SN the builder asks the owning bank for its gaps. A bank drives zero on its gap count and data between beats, so the spine merges the eight 128-bit gap buses with OR gates that the placement can set row by row, and one bus, not eight, runs along most of the spine.
 
-A block query returns the first missing SN at or above the walk position, and the scanner then searches the same rows again for the first received SN above it, which ends the run of missing SNs unless the block ends first. The builder makes a gap read for each SN of that run without another block query, until it stages a NACK beat. ``ul_ready`` can hold the walk at that point, so the bitmap is read afresh afterwards. A long run of wholly missing SNs thus costs one block read for each block and each NACK entry it spans, and one gap read per SN, which takes one issue pair in the owning bank.
+A block query returns the first missing SN at or above the walk position, and the scanner then searches the same rows again for the first received SN above it, which ends the run of missing SNs unless the block ends first. The builder makes a gap read for each SN of that run without another block query, until it stages a NACK beat. ``ul_ready`` can hold the walk at that point, so the bitmap is read afresh afterwards. A long run of wholly missing SNs thus costs one block read for each block and each NACK entry it spans, and one gap read per SN, which takes one issue pair in the owning bank. A walk takes about 30 cycles for each missing SN, and t-Reassembly expiries are taken one at a time, 85 to 100 cycles apart.
 
-A response of the single gap {0, 0xFFFF} marks the SN as wholly missing, and runs of wholly missing SNs become one NACK entry with a NACK range of up to 255. Any other response gives one NACK entry for each gap, with SOstart and SOend.
+A response of the single gap {0, 0xFFFF} marks the SN as wholly missing, and runs of wholly missing SNs become one NACK entry with a NACK range of up to 255. A single wholly missing SN gets no NACK range. Any other response gives one NACK entry for each gap, with SOstart and SOend. A report holds at most 1,023 NACK entries, and the builder stops there as it does at the budget.
 
-The builder stops before the first NACK entry that would not fit in the budget and sets ACK_SN to the first SN not reported. Otherwise ACK_SN is RX_Highest_Status. Every SN below ACK_SN that is not in a NACK entry has been delivered. A budget smaller than the header's 3 bytes still gets the header beat alone, with ACK_SN at the first missing SN.
+The builder stops before the first NACK entry that would not fit in the budget and sets ACK_SN to the first SN not reported. When the budget cuts the entries of one SN, ACK_SN is that SN. Otherwise ACK_SN is RX_Highest_Status. Every SN below ACK_SN that is not in a NACK entry has been delivered. A budget smaller than the header's 3 bytes still gets the header beat alone, with ACK_SN at the first missing SN.
 
 Initialization, reset and re-establishment
 ------------------------------------------
@@ -279,7 +286,7 @@ Reset flops do not touch macro contents. After every core reset, and when ``mbis
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
 
-Nothing in the block is asynchronous, and it has no synchronizers. Flops that need a reset use a synchronous one, because no ASAP7 scan flop has an asynchronous reset. The core reset passes two register stages in the spine and one in each bank, and the functional reset adds one more in each.
+Nothing in the block is asynchronous, and it has no synchronizers. Flops that need a reset use a synchronous one, because no ASAP7 scan flop has an asynchronous reset. The core reset passes two register stages in the spine and one in each bank, and the functional reset adds one more in each. A pulse of ``rst_n`` or ``mbist_mode`` shorter than four cycles is stretched to four in the spine, because the units take the reset up to two cycles apart and a shorter pulse could end in one unit before it reaches another.
 
 * ``rst_n`` alone resets the core domain. Segments in flight, deliveries, STATUS beats and configuration are lost, counters clear, and the sweep follows. The AXI port accepts no address until the sweep ends. A request that ``axi_slave`` had already handed to ``csr`` is served when the core reset ends.
 * ``axi_rst_n`` alone clears the AXI protocol state and nothing else. Configuration lives in the core domain and is kept.
@@ -289,7 +296,7 @@ Nothing in the block is asynchronous, and it has no synchronizers. Flops that ne
 Re-establishment
 ~~~~~~~~~~~~~~~~
 
-A write of a bearer number to REEST starts a re-establishment, and REEST bit 31 reads 1 until it ends. ``csr`` first holds all four lanes (``mac_ready`` low for every bearer, because re-establishment is rare and a global drain is simple). It then waits until the pipeline is drained, meaning that every crossbar credit is home, no lane holds a descriptor, no bank has a delivery, no PDCP port is valid, and the scanner and STATUS builder are idle, all for eight consecutive cycles, which covers the bank pipeline. Only then does it send ``reest_valid`` with the bearer to the banks and ``win_scan``.
+A write of a bearer number to REEST starts a re-establishment, and REEST bit 31 reads 1 until it ends. ``csr`` first holds all four lanes (``mac_ready`` low for every bearer, because re-establishment is rare and a global drain is simple). It then waits until the pipeline is drained, meaning that every crossbar credit is home, no lane holds a descriptor, no bank has a delivery, no PDCP port is valid, and the scanner and STATUS builder are idle, all for eight consecutive cycles, which covers the bank pipeline. The scanner counts as busy while a restart waits for its gap read, a sent report waits for its write-back, a poll waits to be judged by its SN, or a report is wanted and t-StatusProhibit does not hold it. While the lanes are held, ``win_scan`` acts on no t-Reassembly or t-StatusProhibit expiry of any bearer, so no new work can start during the drain. A status_request written while REEST bit 31 reads 1 is kept in ``csr`` and sent once the lanes are released. Only then does it send ``reest_valid`` with the bearer to the banks and ``win_scan``.
 
 Each bank then clears the bearer's eight tag words, eight bitmap rows and eight hole flags, and sets its mirror of the bearer to 0. ``win_scan`` sets the bearer's RX_Next and RX_Next_Highest flops to 0, writes the initial register-file entry, drops any pending request of the bearer and broadcasts RX_Next = 0. When ``sweep_busy`` of all banks and ``win_scan``'s ``reest_busy`` are low, the lanes are released.
 
@@ -336,7 +343,7 @@ Banks route on M1 to M5 and hold their supply straps on M5. The top routes signa
 
 The bank's abstract gives each of its M5 supply straps as abutting 5 µm segments, since the bank's cells draw their current along the whole strap; the segment ends keep clear of the top's M8 straps of their net at every bank site, so that each via stack lands inside one segment. The top's stacks from M5 to M8 have four rows of cuts in the spine and five onto the banks' straps. Each register file gets M5 stripes of its own across its M4 bars, 0.408 µm wide every 1.2 µm for each net, with five-by-four stacks to the mesh, and stands where two M8 straps of each net cross it.
 
-``clk`` enters at the west edge in the middle and is distributed up and down the spine, with one clock pin per bank on its spine edge. ``axi_clk`` is generated from ``clk`` in the SoC by division by two, with aligned rising edges. It is a generated clock of ``clk`` in the constraints, and a path between the two domains is an ordinary single-cycle path of 1.176 ns. In ``func`` and ``mbist`` the clocks run at 1.176 ns and 2.352 ns, and in ``shift`` both run at 10 ns.
+``clk`` enters at the west edge in the middle and is distributed up and down the spine, with one clock pin per bank on its spine edge. ``axi_clk`` is generated from ``clk`` in the SoC by division by two, with aligned rising edges. The constraints create ``axi_clk`` on its own port, with twice the period and edges on those of ``clk``, and keep the two clocks related. A path between the two domains is therefore an ordinary single-cycle path of 1.176 ns. In ``func`` and ``mbist`` the clocks run at 1.176 ns and 2.352 ns, and in ``shift`` both run at 10 ns.
 
 Sizes and margins
 -----------------
@@ -485,7 +492,7 @@ Under the sustained workload banks complete in clusters, so a completing segment
 Throughput
 ~~~~~~~~~~
 
-A bank accepts one segment every two cycles, so eight banks sustain four segments a cycle when SNs are spread over the banks. Two PDCP ports carry two deliveries a cycle, so four segments a cycle hold only while SDUs average at least two segments. Whole SDUs run at two segments a cycle. Eight bearers that each send one SDU at a time in three in-order segments, two bearers to a lane, must reach 3,000 segments per 1,000 cycles, and reach 4,000 because a younger entry can pass an older one that waits for its bank. The sustained workload feeds four distinct banks every cycle with three segments an SDU, no loss and no poll, so the PDCP ports carry 1.33 deliveries a cycle and no gap read takes an issue pair.
+A bank accepts one segment every two cycles, so eight banks sustain four segments a cycle when SNs are spread over the banks. Two PDCP ports carry two deliveries a cycle, so four segments a cycle hold only while SDUs average at least two segments. Whole SDUs run at two segments a cycle. The sustained workload feeds four distinct banks every cycle with three segments an SDU, no loss and no poll, so the PDCP ports carry 1.33 deliveries a cycle and no gap read takes an issue pair. It reaches 4,000 segments per 1,000 cycles. Bearers that share a bank and a lane run slower.
 
 Measured figures
 ~~~~~~~~~~~~~~~~

@@ -61,17 +61,26 @@ module rlcrx
   assign scan_out = '0;
 
   // reset pipeline
-  logic rst_stage;
-  logic core_rst_n;
-  logic mbist_stage;
-  logic mbist_mode_q;
-  logic func_rst_n;
+  // Stretch core_rst_n low and mbist_mode_q high to at least four cycles. The
+  // counters, the spine units and the banks take their resets up to two cycles
+  // apart, and a shorter pulse would let one domain leave reset while another
+  // still shows state from before it. Longer pulses pass unchanged. The core
+  // reset ends an mbist_mode_q stretch, so that the loop starts from a known value.
+  logic       rst_stage;
+  logic       core_rst_n;
+  logic [2:0] core_history;
+  logic       mbist_stage;
+  logic       mbist_mode_q;
+  logic [2:0] mbist_history;
+  logic       func_rst_n;
 
   always_ff @(posedge clk) begin
     rst_stage <= rst_n;
-    core_rst_n <= rst_stage;
+    core_rst_n <= rst_stage & (core_rst_n | (core_history == 3'b000));
+    core_history <= {core_history[1:0], core_rst_n};
     mbist_stage <= mbist_mode;
-    mbist_mode_q <= mbist_stage;
+    mbist_mode_q <= mbist_stage | (mbist_mode_q & core_rst_n & (mbist_history != 3'b111));
+    mbist_history <= {mbist_history[1:0], mbist_mode_q};
     func_rst_n <= core_rst_n & ~mbist_mode_q;
   end
 
@@ -89,7 +98,6 @@ module rlcrx
   logic [LANES-1:0]                sn_valid;
   logic [LANES-1:0][4:0]           sn_bearer;
   logic [LANES-1:0][11:0]          sn_value;
-  logic [LANES-1:0]                sn_poll;
 
   // bank signals
   logic [BANKS-1:0]                seg_valid;
@@ -121,6 +129,11 @@ module rlcrx
   logic [BANKS-1:0]                drop_dup;
   logic [BANKS-1:0]                drop_window;
   logic [BANKS-1:0]                drop_conflict;
+  logic [BANKS-1:0]                verdict_valid;
+  logic [BANKS-1:0][4:0]           verdict_bearer;
+  logic [BANKS-1:0][11:0]          verdict_sn;
+  logic [BANKS-1:0]                verdict_placed;
+  logic [BANKS-1:0]                verdict_poll;
   logic                            bank_mbist_start;
   logic [BANKS-1:0]                bank_mbist_done;
   logic [BANKS-1:0][3:0]           bank_mbist_fail;
@@ -237,8 +250,7 @@ module rlcrx
     .drop_disabled  (lane_disabled[0]),
     .sn_valid       (sn_valid[0]),
     .sn_bearer      (sn_bearer[0]),
-    .sn             (sn_value[0]),
-    .sn_poll        (sn_poll[0])
+    .sn             (sn_value[0])
   );
 
   lane_in u_lane_in1 (
@@ -263,8 +275,7 @@ module rlcrx
     .drop_disabled  (lane_disabled[1]),
     .sn_valid       (sn_valid[1]),
     .sn_bearer      (sn_bearer[1]),
-    .sn             (sn_value[1]),
-    .sn_poll        (sn_poll[1])
+    .sn             (sn_value[1])
   );
 
   lane_in u_lane_in2 (
@@ -289,8 +300,7 @@ module rlcrx
     .drop_disabled  (lane_disabled[2]),
     .sn_valid       (sn_valid[2]),
     .sn_bearer      (sn_bearer[2]),
-    .sn             (sn_value[2]),
-    .sn_poll        (sn_poll[2])
+    .sn             (sn_value[2])
   );
 
   lane_in u_lane_in3 (
@@ -315,8 +325,7 @@ module rlcrx
     .drop_disabled  (lane_disabled[3]),
     .sn_valid       (sn_valid[3]),
     .sn_bearer      (sn_bearer[3]),
-    .sn             (sn_value[3]),
-    .sn_poll        (sn_poll[3])
+    .sn             (sn_value[3])
   );
 
   // segment crossbar
@@ -345,7 +354,6 @@ module rlcrx
     .sn_valid                  (sn_valid),
     .sn_bearer                 (sn_bearer),
     .sn                        (sn_value),
-    .sn_poll                   (sn_poll),
     .cmp_valid                 (cmp_valid),
     .cmp_bearer                (cmp_bearer),
     .cmp_sn                    (cmp_sn),
@@ -353,6 +361,12 @@ module rlcrx
     .hole_bearer               (hole_bearer),
     .hole_sn                   (hole_sn),
     .hole_flag                 (hole_flag),
+    .verdict_valid             (verdict_valid),
+    .verdict_bearer            (verdict_bearer),
+    .verdict_sn                (verdict_sn),
+    .verdict_placed            (verdict_placed),
+    .verdict_poll              (verdict_poll),
+    .verdict_conflict          (drop_conflict),
     .bmp_req_valid             (bmp_req_valid),
     .bmp_req_clear             (bmp_req_clear),
     .bmp_req_row               (bmp_req_row),
@@ -366,6 +380,7 @@ module rlcrx
     .cfg_t_status_prohibit     (cfg_t_status_prohibit),
     .reest_valid               (reest_valid),
     .reest_bearer              (reest_bearer),
+    .reest_hold                (hold),
     .bearer_sel                (bearer_sel),
     .win_rx_next               (win_rx_next),
     .win_rx_next_highest       (win_rx_next_highest),
@@ -625,6 +640,11 @@ module rlcrx
     .drop_dup        (drop_dup[0]),
     .drop_window     (drop_window[0]),
     .drop_conflict   (drop_conflict[0]),
+    .verdict_valid   (verdict_valid[0]),
+    .verdict_bearer  (verdict_bearer[0]),
+    .verdict_sn      (verdict_sn[0]),
+    .verdict_placed  (verdict_placed[0]),
+    .verdict_poll    (verdict_poll[0]),
     .reest_valid     (reest_valid),
     .reest_bearer    (reest_bearer),
     .mbist_start     (bank_mbist_start),
@@ -671,6 +691,11 @@ module rlcrx
     .drop_dup        (drop_dup[1]),
     .drop_window     (drop_window[1]),
     .drop_conflict   (drop_conflict[1]),
+    .verdict_valid   (verdict_valid[1]),
+    .verdict_bearer  (verdict_bearer[1]),
+    .verdict_sn      (verdict_sn[1]),
+    .verdict_placed  (verdict_placed[1]),
+    .verdict_poll    (verdict_poll[1]),
     .reest_valid     (reest_valid),
     .reest_bearer    (reest_bearer),
     .mbist_start     (bank_mbist_start),
@@ -717,6 +742,11 @@ module rlcrx
     .drop_dup        (drop_dup[2]),
     .drop_window     (drop_window[2]),
     .drop_conflict   (drop_conflict[2]),
+    .verdict_valid   (verdict_valid[2]),
+    .verdict_bearer  (verdict_bearer[2]),
+    .verdict_sn      (verdict_sn[2]),
+    .verdict_placed  (verdict_placed[2]),
+    .verdict_poll    (verdict_poll[2]),
     .reest_valid     (reest_valid),
     .reest_bearer    (reest_bearer),
     .mbist_start     (bank_mbist_start),
@@ -763,6 +793,11 @@ module rlcrx
     .drop_dup        (drop_dup[3]),
     .drop_window     (drop_window[3]),
     .drop_conflict   (drop_conflict[3]),
+    .verdict_valid   (verdict_valid[3]),
+    .verdict_bearer  (verdict_bearer[3]),
+    .verdict_sn      (verdict_sn[3]),
+    .verdict_placed  (verdict_placed[3]),
+    .verdict_poll    (verdict_poll[3]),
     .reest_valid     (reest_valid),
     .reest_bearer    (reest_bearer),
     .mbist_start     (bank_mbist_start),
@@ -809,6 +844,11 @@ module rlcrx
     .drop_dup        (drop_dup[4]),
     .drop_window     (drop_window[4]),
     .drop_conflict   (drop_conflict[4]),
+    .verdict_valid   (verdict_valid[4]),
+    .verdict_bearer  (verdict_bearer[4]),
+    .verdict_sn      (verdict_sn[4]),
+    .verdict_placed  (verdict_placed[4]),
+    .verdict_poll    (verdict_poll[4]),
     .reest_valid     (reest_valid),
     .reest_bearer    (reest_bearer),
     .mbist_start     (bank_mbist_start),
@@ -855,6 +895,11 @@ module rlcrx
     .drop_dup        (drop_dup[5]),
     .drop_window     (drop_window[5]),
     .drop_conflict   (drop_conflict[5]),
+    .verdict_valid   (verdict_valid[5]),
+    .verdict_bearer  (verdict_bearer[5]),
+    .verdict_sn      (verdict_sn[5]),
+    .verdict_placed  (verdict_placed[5]),
+    .verdict_poll    (verdict_poll[5]),
     .reest_valid     (reest_valid),
     .reest_bearer    (reest_bearer),
     .mbist_start     (bank_mbist_start),
@@ -901,6 +946,11 @@ module rlcrx
     .drop_dup        (drop_dup[6]),
     .drop_window     (drop_window[6]),
     .drop_conflict   (drop_conflict[6]),
+    .verdict_valid   (verdict_valid[6]),
+    .verdict_bearer  (verdict_bearer[6]),
+    .verdict_sn      (verdict_sn[6]),
+    .verdict_placed  (verdict_placed[6]),
+    .verdict_poll    (verdict_poll[6]),
     .reest_valid     (reest_valid),
     .reest_bearer    (reest_bearer),
     .mbist_start     (bank_mbist_start),
@@ -947,6 +997,11 @@ module rlcrx
     .drop_dup        (drop_dup[7]),
     .drop_window     (drop_window[7]),
     .drop_conflict   (drop_conflict[7]),
+    .verdict_valid   (verdict_valid[7]),
+    .verdict_bearer  (verdict_bearer[7]),
+    .verdict_sn      (verdict_sn[7]),
+    .verdict_placed  (verdict_placed[7]),
+    .verdict_poll    (verdict_poll[7]),
     .reest_valid     (reest_valid),
     .reest_bearer    (reest_bearer),
     .mbist_start     (bank_mbist_start),

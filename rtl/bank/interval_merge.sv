@@ -20,7 +20,8 @@ module interval_merge #(
   output logic [3:0]                 merged_count,
   output logic                       single,
   output logic                       no_touch,
-  output logic                       full
+  output logic                       full,
+  output logic                       covered
 );
 
   // Compare the new range with every interval. An interval is left or right of the
@@ -30,6 +31,7 @@ module interval_merge #(
   logic [INTERVALS-1:0] check_touch;
   logic [INTERVALS-1:0] check_start_below;
   logic [INTERVALS-1:0] check_end_above;
+  logic [INTERVALS-1:0] check_cover;
 
   always_comb begin
     for (int k = 0; k < INTERVALS; k++) begin
@@ -46,6 +48,7 @@ module interval_merge #(
       check_touch[k] = present & !check_left[k] & !check_right[k];
       check_start_below[k] = first_byte < range_start;
       check_end_above[k] = last_byte > range_end;
+      check_cover[k] = present & (first_byte <= range_start) & (last_byte >= range_end);
     end
   end
 
@@ -59,6 +62,7 @@ module interval_merge #(
   logic [INTERVALS-1:0]       touch;
   logic [INTERVALS-1:0]       start_below_range;
   logic [INTERVALS-1:0]       end_above_range;
+  logic [INTERVALS-1:0]       holds_range;
 
   always_ff @(posedge clk) begin
     stage_intervals <= intervals;
@@ -70,6 +74,7 @@ module interval_merge #(
     touch <= check_touch;
     start_below_range <= check_start_below;
     end_above_range <= check_end_above;
+    holds_range <= check_cover;
   end
 
   assign kept = stage_intervals;
@@ -165,5 +170,8 @@ module interval_merge #(
   assign single = !left[0] & !(|right);
   assign no_touch = !(|touch);
   assign full = (stage_count == 4'(INTERVALS));
+
+  // one interval already holds every byte of the range
+  assign covered = |holds_range;
 
 endmodule

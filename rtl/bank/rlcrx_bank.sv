@@ -50,6 +50,12 @@ module rlcrx_bank
   output logic                drop_window,
   output logic                drop_conflict,
 
+  output logic                verdict_valid,
+  output logic [4:0]          verdict_bearer,
+  output logic [11:0]         verdict_sn,
+  output logic                verdict_placed,
+  output logic                verdict_poll,
+
   input  logic                reest_valid,
   input  logic [4:0]          reest_bearer,
 
@@ -241,7 +247,12 @@ module rlcrx_bank
     .hole_flag      (hole_flag),
     .drop_dup       (drop_dup),
     .drop_window    (drop_window),
-    .drop_conflict  (drop_conflict)
+    .drop_conflict  (drop_conflict),
+    .verdict_valid  (verdict_valid),
+    .verdict_bearer (verdict_bearer),
+    .verdict_sn     (verdict_sn),
+    .verdict_placed (verdict_placed),
+    .verdict_poll   (verdict_poll)
   );
 
   assign sweep_busy = sweep_active;

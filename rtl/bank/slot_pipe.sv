@@ -73,7 +73,12 @@ module slot_pipe
   output logic                       hole_flag,
   output logic                       drop_dup,
   output logic                       drop_window,
-  output logic                       drop_conflict
+  output logic                       drop_conflict,
+  output logic                       verdict_valid,
+  output logic [4:0]                 verdict_bearer,
+  output logic [11:0]                verdict_sn,
+  output logic                       verdict_placed,
+  output logic                       verdict_poll
 );
 
   // The edge ending a cycle with phase 0 reads the macros, the one ending phase 1 writes.
@@ -150,6 +155,7 @@ module slot_pipe
 
   logic [4:0]  lookup_bearer;
   logic [11:0] lookup_sn;
+  logic        lookup_poll;
   logic [1:0]  lookup_si;
   logic [15:0] lookup_so;
   logic [15:0] lookup_length;
@@ -158,6 +164,7 @@ module slot_pipe
 
   assign lookup_bearer = lookup_desc[SD_BEARER +: 5];
   assign lookup_sn = lookup_desc[SD_SN +: 12];
+  assign lookup_poll = lookup_desc[SD_POLL];
   assign lookup_si = lookup_desc[SD_SI +: 2];
   assign lookup_so = lookup_desc[SD_SO +: 16];
   assign lookup_length = lookup_desc[SD_LEN +: 16];
@@ -261,6 +268,7 @@ module slot_pipe
   logic                       merged_single;
   logic                       merged_no_touch;
   logic                       merged_full;
+  logic                       merged_covered;
 
   interval_merge #(
     .INTERVALS (INTERVALS)
@@ -278,11 +286,13 @@ module slot_pipe
     .merged_count (merged_count),
     .single       (merged_single),
     .no_touch     (merged_no_touch),
-    .full         (merged_full)
+    .full         (merged_full),
+    .covered      (merged_covered)
   );
 
   // M2 register
   logic        merge_whole;
+  logic        merge_poll;
   logic        merge_at_rx_next;
   logic        merge_window_drop;
   logic        merge_dup_drop;
@@ -307,6 +317,7 @@ module slot_pipe
     merge_bearer <= lookup_bearer;
     merge_sn <= lookup_sn;
     merge_whole <= check_whole;
+    merge_poll <= lookup_poll;
     merge_at_rx_next <= at_rx_next;
     merge_window_drop <= check_window_drop;
     merge_dup_drop <= check_dup_drop;
@@ -323,6 +334,7 @@ module slot_pipe
   // M2 decisions
   logic        overflow;
   logic        accept;
+  logic        placed;
   logic        complete;
   logic        slot_write;
   logic        intervals_write;
@@ -334,8 +346,14 @@ module slot_pipe
   assign overflow = !merge_whole & merged_no_touch & merged_full;
   assign accept = merge_valid & !merge_window_drop & !merge_dup_drop & !merge_conflict & !overflow;
   assign complete = merge_whole | (merge_first_seen & merge_last_seen & merged_single);
-  assign slot_write = accept & (!merge_whole | merge_hold);
-  assign intervals_write = accept & !complete;
+
+  // An accepted segment whose bytes one interval already holds, and that brings no
+  // new last-segment mark, is discarded as TS 38.322 section 5.2.3.2.2 asks. It
+  // cannot complete the SDU, so only the slot write and the reports leave it out.
+  assign placed = accept & (merge_whole | !merged_covered |
+                            (merge_last_seen & !(merge_hold & merge_tag[TG_LAST])));
+  assign slot_write = placed & (!merge_whole | merge_hold);
+  assign intervals_write = placed & !complete;
   assign hole_new = !merged_single | !merge_first_seen;
 
   always_comb begin
@@ -425,6 +443,22 @@ module slot_pipe
     end
   end
 
+  // verdict on every segment
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_valid <= 1'b0;
+    end else begin
+      verdict_valid <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    verdict_bearer <= merge_bearer;
+    verdict_sn <= merge_sn;
+    verdict_placed <= placed;
+    verdict_poll <= merge_poll;
+  end
+
   // Set or clear the slot's hole flag on every merge of a partial SDU, and clear it when
   // the slot is freed or swept.
   logic [255:0] hole;
@@ -453,7 +487,7 @@ module slot_pipe
   logic [11:0] held_sn;
   logic        held_flag;
 
-  assign merge_report = accept & !merge_whole & !complete & merge_at_rx_next;
+  assign merge_report = placed & !merge_whole & !complete & merge_at_rx_next;
   assign broadcast_report = rxn_valid & (rxn_sn[2:0] == bank_id);
   assign broadcast_flag = hole[{rxn_bearer, rxn_sn[5:3]}];
 

@@ -11,7 +11,7 @@ package rlcrx_pkg;
   localparam int AM_WINDOW = 2048;
   localparam int THRU_BITS = 272;
   localparam int MAC_DESC_BITS = 96;
-  localparam int SEG_BITS = 82;
+  localparam int SEG_BITS = 83;
   localparam int DLV_BITS = 64;
   localparam int MACROS = 34;
 
@@ -25,13 +25,14 @@ package rlcrx_pkg;
   localparam int MD_ADDR = 52;
   localparam int MD_RSVD = 83;
 
-  // bank segment fields, the MAC descriptor without its poll bit
+  // bank segment fields, the MAC descriptor without its reserved bits
   localparam int SD_BEARER = 0;
   localparam int SD_SN = 5;
   localparam int SD_SI = 17;
   localparam int SD_SO = 19;
   localparam int SD_LEN = 35;
-  localparam int SD_ADDR = 51;
+  localparam int SD_POLL = 51;
+  localparam int SD_ADDR = 52;
 
   // segment information
   localparam logic [1:0] SI_WHOLE = 2'b00;

@@ -68,6 +68,21 @@ module csr
   // wait after the re-establish pulse before the busy flags are trusted
   localparam logic [3:0] SWEEP_GUARD = 4'd15;
 
+  // lowest set bit of 32
+  function automatic logic [4:0] first_of(input logic [BEARERS-1:0] bits);
+    logic [4:0] index;
+
+    index = 5'd0;
+
+    for (int i = BEARERS - 1; i >= 0; i--) begin
+      if (bits[i]) begin
+        index = 5'(i);
+      end
+    end
+
+    return index;
+  endfunction
+
   // count the ones of a pulse vector
   function automatic logic [3:0] count_ones(input logic [7:0] pulses);
     logic [3:0] total;
@@ -182,12 +197,8 @@ module csr
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       mbist_start <= 1'b0;
-      status_req_valid <= 1'b0;
-      status_req_bearer <= 5'd0;
     end else begin
       mbist_start <= ctrl_write & req_wdata[0] & mbist_mode;
-      status_req_valid <= ctrl_write & req_wdata[1];
-      status_req_bearer <= bearer_sel_reg[4:0];
     end
   end
 
@@ -288,6 +299,38 @@ module csr
   logic reest_active;
 
   assign reest_active = (reest_state != REEST_IDLE);
+
+  // STATUS requests
+  logic               request_write;
+  logic               request_release;
+  logic [BEARERS-1:0] request_held;
+  logic [4:0]         request_first;
+
+  assign request_write = ctrl_write & req_wdata[1];
+  assign request_first = first_of(request_held);
+  assign request_release = !reest_active & (|request_held) & !request_write;
+
+  // Hold a request written during a re-establishment until the lanes are released,
+  // so that it is answered from the state after the sweep.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      request_held <= '0;
+    end else if (request_write && reest_active) begin
+      request_held[bearer_sel_reg[4:0]] <= 1'b1;
+    end else if (request_release) begin
+      request_held[request_first] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      status_req_valid <= 1'b0;
+      status_req_bearer <= 5'd0;
+    end else begin
+      status_req_valid <= (request_write & !reest_active) | request_release;
+      status_req_bearer <= request_release ? request_first : bearer_sel_reg[4:0];
+    end
+  end
 
   // register the event pulses
   logic [LANES-1:0]      accepted_q;

@@ -164,6 +164,10 @@ module dlv_arb
     end
   end
 
-  assign delivered = cmp_valid;
+  // Count transfers, not loads. The flop has no reset, so that a transfer in the
+  // cycle that a functional reset begins is still counted.
+  always_ff @(posedge clk) begin
+    delivered <= pdcp_valid & pdcp_ready;
+  end
 
 endmodule

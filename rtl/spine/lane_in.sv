@@ -29,8 +29,7 @@ module lane_in
 
   output logic                sn_valid,
   output logic [4:0]          sn_bearer,
-  output logic [11:0]         sn,
-  output logic                sn_poll
+  output logic [11:0]         sn
 );
 
   // descriptor fields
@@ -108,10 +107,10 @@ module lane_in
   assign fresh_disabled = ~fresh_malformed & fresh_bearer_off;
   assign drop = fresh & (fresh_malformed | fresh_bearer_off);
 
-  // strip poll bit to bank segment format
+  // strip reserved bits to bank segment format
   logic [SEG_BITS-1:0] in_segment;
 
-  assign in_segment = {mac_desc[MD_ADDR +: 31], mac_desc[MD_POLL-1:0]};
+  assign in_segment = {mac_desc[MD_ADDR +: 31], mac_desc[MD_POLL], mac_desc[MD_POLL-1:0]};
 
   // holding register
   logic [1:0]          entry_valid;
@@ -211,17 +210,14 @@ module lane_in
   // check starts from them, not from an entry selection.
   logic [4:0]  report_bearer;
   logic [11:0] report_sn;
-  logic        report_poll;
 
   always_ff @(posedge clk) begin
     report_bearer <= in_bearer;
     report_sn <= mac_desc[MD_SN +: 12];
-    report_poll <= mac_desc[MD_POLL];
   end
 
   assign sn_valid = accepted;
   assign sn_bearer = report_bearer;
   assign sn = report_sn;
-  assign sn_poll = report_poll;
 
 endmodule

@@ -174,9 +174,8 @@ module status_build
   logic        whole;
   logic        adjacent;
   logic [15:0] run_cost;
-  logic [15:0] sn_cost;
   logic        run_fits;
-  logic        sn_fits;
+  logic        pair_fits;
   logic [31:0] pair;
   logic        more_beats;
 
@@ -184,9 +183,8 @@ module status_build
     whole = (gap_sum == 4'd1) & (gap_data[31:0] == 32'hFFFF_0000);
     adjacent = run_valid & (gap_req_sn == run_sn + 12'(run_count));
     run_cost = 16'(COST_NACK) + ((run_count > 8'd1) ? 16'(COST_RANGE) : 16'd0);
-    sn_cost = 16'(gap_sum) * 16'(COST_NACK + COST_SO);
     run_fits = (remain >= run_cost) & (beats != 10'(MAX_BEATS));
-    sn_fits = (remain >= sn_cost) & ({1'b0, beats} + {7'd0, gap_sum} <= 11'(MAX_BEATS));
+    pair_fits = (remain >= 16'(COST_NACK + COST_SO)) & (beats != 10'(MAX_BEATS));
     pair = gap_data[32*gap_pair[1:0] +: 32];
     more_beats = gap_sum > {gap_target + 2'd1, 2'b00};
   end
@@ -374,13 +372,8 @@ module status_build
           end else if (run_valid) begin
             after_close <= BUILD_DECIDE;
             state <= BUILD_CLOSE;
-          end else if (sn_fits) begin
-            // report every gap of the SN or none
-            remain <= remain - sn_cost;
-            state <= BUILD_PAIR;
           end else begin
-            ack_sn <= gap_req_sn;
-            state <= BUILD_FLUSH;
+            state <= BUILD_PAIR;
           end
         end
 
@@ -398,9 +391,14 @@ module status_build
         end
 
         BUILD_PAIR: begin
-          if (gap_pair < gap_count) begin
+          // charge each gap entry, stop inside the SN when one does not fit
+          if (gap_pair < gap_count && pair_fits) begin
+            remain <= remain - 16'(COST_NACK + COST_SO);
             stage_run <= 1'b0;
             state <= BUILD_STAGE;
+          end else if (gap_pair < gap_count) begin
+            ack_sn <= gap_req_sn;
+            state <= BUILD_FLUSH;
           end else if (more_beats) begin
             // fetch the next beat of gaps again
             gap_target <= gap_target + 2'd1;

@@ -11,7 +11,6 @@ module win_scan
   input  logic [LANES-1:0]            sn_valid,
   input  logic [LANES-1:0][4:0]       sn_bearer,
   input  logic [LANES-1:0][11:0]      sn,
-  input  logic [LANES-1:0]            sn_poll,
 
   // completions
   input  logic [PDCP_PORTS-1:0]       cmp_valid,
@@ -25,6 +24,16 @@ module win_scan
   input  logic [BANKS-1:0][11:0]      hole_sn,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [BANKS-1:0]            hole_flag,
+
+  // bank verdicts on segments, the low SN bits always equal the bank number
+  input  logic [BANKS-1:0]            verdict_valid,
+  input  logic [BANKS-1:0][4:0]       verdict_bearer,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [BANKS-1:0][11:0]      verdict_sn,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [BANKS-1:0]            verdict_placed,
+  input  logic [BANKS-1:0]            verdict_poll,
+  input  logic [BANKS-1:0]            verdict_conflict,
 
   // bitmap requests and responses
   output logic                        bmp_req_valid,
@@ -44,6 +53,7 @@ module win_scan
   input  logic [15:0]                 cfg_t_status_prohibit,
   input  logic                        reest_valid,
   input  logic [4:0]                  reest_bearer,
+  input  logic                        reest_hold,
   input  logic [4:0]                  bearer_sel,
   output logic [11:0]                 win_rx_next,
   output logic [11:0]                 win_rx_next_highest,
@@ -96,6 +106,7 @@ module win_scan
 
   // bearer state words
   typedef struct packed {
+    logic        poll_between;
     logic        reassembly_running;
     logic        prohibit_running;
     logic        status_wanted;
@@ -179,9 +190,10 @@ module win_scan
     return value - base;
   endfunction
 
-  // offset beyond the window end, below the base
-  function automatic logic below(input logic [11:0] offset);
-    return offset[11] & (|offset[10:0]);
+  // Offset below the base. An offset of exactly 2,048 is also the window end, so
+  // it counts as below unless the value is known to lie ahead of the base.
+  function automatic logic below(input logic [11:0] offset, input logic ahead);
+    return offset[11] & ((|offset[10:0]) | ~ahead);
   endfunction
 
   // timer elapsed
@@ -295,7 +307,6 @@ module win_scan
   // enable waits for the comparison
   logic [BEARERS-1:0]     highest_write;
   logic [11:0]            highest_value [BEARERS];
-  logic [BEARERS-1:0]     kept_bearers;
 
   always_comb begin
     logic [LANES-1:0]       raise;
@@ -307,12 +318,10 @@ module win_scan
       following[l] = keep_sn[l] + 12'd1;
     end
     highest_write = '0;
-    kept_bearers = '0;
     for (int i = 0; i < BEARERS; i++) begin
       highest_value[i] = '0;
       for (int l = 0; l < LANES; l++) begin
         if (keep_bearer[l] == 5'(i)) begin
-          kept_bearers[i] = kept_bearers[i] | keep_valid[l];
           highest_write[i] = highest_write[i] | raise[l];
           highest_value[i] = highest_value[i] | ({12{keep_valid[l]}} & following[l]);
         end
@@ -320,49 +329,147 @@ module win_scan
     end
   end
 
-  // Poll capture
+  // Bank verdicts
 
-  logic                   poll_valid;
-  logic [4:0]             poll_bearer;
+  // register the verdicts where they enter the spine
+  logic [BANKS-1:0]       verdict_valid_q;
+  logic [BANKS-1:0][4:0]  verdict_bearer_q;
+  logic [BANKS-1:0][8:0]  verdict_sn_q;
+  logic [BANKS-1:0]       verdict_placed_q;
+  logic [BANKS-1:0]       verdict_poll_q;
+  logic [BANKS-1:0]       verdict_conflict_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      verdict_valid_q <= '0;
+    end else begin
+      verdict_valid_q <= verdict_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    verdict_bearer_q <= verdict_bearer;
+    verdict_placed_q <= verdict_placed;
+    verdict_poll_q <= verdict_poll;
+    verdict_conflict_q <= verdict_conflict;
+    for (int k = 0; k < BANKS; k++) begin
+      verdict_sn_q[k] <= verdict_sn[k][11:3];
+    end
+  end
+
+  // mark the bearers of placed segments for the start rule
+  logic [BEARERS-1:0]     placed_bearers;
+
+  always_comb begin
+    placed_bearers = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      if (verdict_valid_q[k] && verdict_placed_q[k]) begin
+        placed_bearers = placed_bearers | bit_of(verdict_bearer_q[k]);
+      end
+    end
+  end
+
+  // Poll queue
+
+  // A poll on a segment that the bank discarded triggers a report at once. The
+  // poll of a placed segment, or of one dropped for a slot conflict or an interval
+  // overflow, waits in an entry to be judged by its SN. A poll that finds every
+  // entry taken spills to a flag of its bearer.
+  localparam int POLLS = 4;
+
+  logic [POLLS-1:0]       poll_used;
+  logic [4:0]             poll_entry_bearer [POLLS];
+  logic [11:0]            poll_entry_sn [POLLS];
+  logic [BEARERS-1:0]     poll_spill;
+  logic [BANKS-1:0]       poll_kept;
+  logic [BEARERS-1:0]     poll_now;
+  logic [POLLS-1:0]       poll_load;
+  logic [2:0]             poll_bank [POLLS];
+  logic [BEARERS-1:0]     poll_lost;
+  logic [POLLS-1:0]       poll_release;
+  logic [POLLS-1:0]       poll_flight;
+  logic [BEARERS-1:0]     spill_take;
+  logic [POLLS-1:0]       poll_ready;
+  logic                   poll_any;
+  logic [1:0]             poll_first;
+  logic [1:0]             poll_index;
+  logic                   poll_spilled;
   logic [11:0]            poll_sn;
   logic                   poll_done;
-  logic [BEARERS-1:0]     poll_overflow;
 
-  // take the first poll, trigger the others at once
+  // sort the verdicts that carry a poll
   always_comb begin
-    logic [LANES-1:0] polls;
-    logic [LANES-1:0] taken;
-    polls = sn_valid & sn_poll;
-    taken = '0;
-    if (~poll_valid | poll_done) begin
-      taken = polls & ~(polls - LANES'(1));
+    poll_kept = '0;
+    poll_now = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      if (verdict_valid_q[k] && verdict_poll_q[k]) begin
+        if (verdict_placed_q[k] || verdict_conflict_q[k]) begin
+          poll_kept[k] = 1'b1;
+        end else begin
+          poll_now = poll_now | bit_of(verdict_bearer_q[k]);
+        end
+      end
     end
-    poll_overflow = '0;
-    for (int l = 0; l < LANES; l++) begin
-      if (polls[l] && !taken[l]) begin
-        poll_overflow = poll_overflow | bit_of(sn_bearer[l]);
+  end
+
+  // take the kept polls into free entries in bank order
+  always_comb begin
+    logic [POLLS-1:0] free;
+    free = ~poll_used;
+    poll_load = '0;
+    poll_lost = '0;
+    for (int e = 0; e < POLLS; e++) begin
+      poll_bank[e] = '0;
+    end
+    for (int k = 0; k < BANKS; k++) begin
+      logic found;
+      found = 1'b0;
+      for (int e = 0; e < POLLS; e++) begin
+        if (poll_kept[k] && free[e] && !found) begin
+          found = 1'b1;
+          free[e] = 1'b0;
+          poll_load[e] = 1'b1;
+          poll_bank[e] = 3'(k);
+        end
+      end
+      if (poll_kept[k] && !found) begin
+        poll_lost = poll_lost | bit_of(verdict_bearer_q[k]);
+      end
+    end
+  end
+
+  // offer the first waiting poll to the operations
+  always_comb begin
+    poll_ready = poll_used & ~poll_flight;
+    poll_any = |poll_ready;
+    poll_first = '0;
+    for (int e = POLLS - 1; e >= 0; e--) begin
+      if (poll_ready[e]) begin
+        poll_first = 2'(e);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      poll_valid <= 1'b0;
-    end else if (~poll_valid | poll_done) begin
-      poll_valid <= |(sn_valid & sn_poll);
+      poll_used <= '0;
+      poll_spill <= '0;
+    end else begin
+      poll_used <= (poll_used & ~poll_release) | poll_load;
+      poll_spill <= (poll_spill & ~spill_take) | poll_lost;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (~poll_valid | poll_done) begin
-      for (int l = LANES - 1; l >= 0; l--) begin
-        if (sn_valid[l] & sn_poll[l]) begin
-          poll_bearer <= sn_bearer[l];
-          poll_sn <= sn[l];
-        end
+    for (int e = 0; e < POLLS; e++) begin
+      if (poll_load[e]) begin
+        poll_entry_bearer[e] <= verdict_bearer_q[poll_bank[e]];
+        poll_entry_sn[e] <= {verdict_sn_q[poll_bank[e]], poll_bank[e]};
       end
     end
   end
+
+  assign poll_sn = poll_entry_sn[poll_index];
 
   // Completions
 
@@ -568,9 +675,9 @@ module win_scan
     end else if (|trigger_request) begin
       issue_kind = OP_TRIGGER;
       issue_bearer = first_of(trigger_request);
-    end else if (poll_valid && !(op_d && op_kind == OP_POLL)) begin
+    end else if (poll_any || (|poll_spill)) begin
       issue_kind = OP_POLL;
-      issue_bearer = poll_bearer;
+      issue_bearer = poll_any ? poll_entry_bearer[poll_first] : first_of(poll_spill);
     end else if (urgent_valid && !sweep_turn) begin
       issue_bearer = urgent_bearer;
       urgent_issue = 1'b1;
@@ -629,6 +736,7 @@ module win_scan
   logic [11:0]            look_rx_next;
   logic [11:0]            look_span;
   logic                   look_hole;
+  logic                   look_ahead;
   logic                   look_known;
   logic                   look_dirty;
   logic [4:0]             port_bearer;
@@ -649,6 +757,7 @@ module win_scan
     look_rx_next <= port_next;
     look_span <= pick(rx_next_highest, port_select) - port_next;
     look_hole <= |(hole_state & port_select);
+    look_ahead <= |(highest_ahead & port_select);
     look_known <= known(op_bearer);
   end
 
@@ -690,6 +799,8 @@ module win_scan
     logic [11:0] query_offset;
     logic [11:0] result_offset;
     logic [11:0] highest_raw;
+    logic        highest_below;
+    logic [11:0] restart_span;
     logic        passed;
     logic [11:0] rx_next_highest_now;
     logic        stop;
@@ -716,10 +827,13 @@ module win_scan
     ahead_value = 1'b0;
     highest_new = state_now.highest_status;
 
-    // clamp a stale RX_Highest_Status to RX_Next
+    // Clamp a stale RX_Highest_Status to RX_Next. Until the scan that moved RX_Next
+    // ends, the ahead flag is that of the old RX_Next.
     highest_raw = above(state_now.highest_status, look_rx_next);
-    highest_now = below(highest_raw) ? look_rx_next : state_now.highest_status;
-    highest_offset = below(highest_raw) ? 12'd0 : highest_raw;
+    highest_below = below(highest_raw, look_ahead);
+    highest_now = highest_below ? look_rx_next : state_now.highest_status;
+    highest_offset = highest_below ? 12'd0 : highest_raw;
+    restart_span = highest_below ? look_span : look_span - highest_raw;
     trigger_offset = above(timer_now.status_trigger, look_rx_next);
     rx_next_highest_now = look_rx_next + look_span;
     poll_offset = above(poll_sn, look_rx_next);
@@ -729,21 +843,23 @@ module win_scan
     // t-Reassembly stop and start rules; the hole flag counts only once reported
     stop = (trigger_offset == 12'd0)
          | ((trigger_offset == 12'd1) & ~look_hole & look_known)
-         | below(trigger_offset);
+         | below(trigger_offset, 1'b1);
     start = (look_span > 12'd1) | ((look_span == 12'd1) & look_hole);
 
-    // scan start point
+    // Choose the scan start point. RX_Next_Status_Trigger can stand at the window
+    // end, and a walk position of the builder never does.
     case (job_kind)
       JOB_NEXT: start_sn = look_rx_next;
       JOB_HIGH: start_sn = highest_now;
-      JOB_EXPIRY: start_sn = below(trigger_offset) ? look_rx_next : timer_now.status_trigger;
-      default: start_sn = below(query_offset) ? look_rx_next : stat_sn;
+      JOB_EXPIRY: start_sn = below(trigger_offset, 1'b1) ? look_rx_next : timer_now.status_trigger;
+      default: start_sn = below(query_offset, 1'b0) ? look_rx_next : stat_sn;
     endcase
 
     case (op_kind)
       OP_SWEEP: begin
-        // t-StatusProhibit
-        if (state_now.prohibit_running && elapsed(now, timer_now.prohibit_expiry)) begin
+        // Act on no timer expiry while a re-establishment drains, because work begun
+        // after the drain's last idle sample would outlast the sweep.
+        if (state_now.prohibit_running && elapsed(now, timer_now.prohibit_expiry) && !reest_hold) begin
           state_next.prohibit_running = 1'b0;
         end
         trigger_now = state_next.status_wanted & ~state_next.prohibit_running;
@@ -752,7 +868,7 @@ module win_scan
         // condition. An expiry waits while the hole report of a new RX_Next is due.
         running = state_now.reassembly_running & ~stop;
         if (running && elapsed(now, timer_now.reassembly_expiry)) begin
-          if (!expiry_valid && look_known) begin
+          if (!expiry_valid && look_known && !reest_hold) begin
             expiry_take = 1'b1;
             running = 1'b0;
           end
@@ -778,23 +894,43 @@ module win_scan
       end
 
       OP_POLL: begin
-        // trigger at once outside the window or below RX_Highest_Status
-        if (poll_offset[11] || poll_offset < highest_offset) begin
+        low_offset = above(state_now.poll_low_sn, look_rx_next);
+        high_offset = above(state_now.poll_high_sn, look_rx_next);
+        if (poll_spilled) begin
+          // The SN of a spilled poll is not kept, so report now and defer as if a
+          // poll lay on every SN from RX_Highest_Status to RX_Next_Highest - 1.
           trigger_now = 1'b1;
-        end else begin
-          low_offset = above(state_now.poll_low_sn, look_rx_next);
-          high_offset = above(state_now.poll_high_sn, look_rx_next);
-          if (!state_now.poll_low_valid) begin
+          if (look_span > highest_offset) begin
             state_next.poll_low_valid = 1'b1;
-            state_next.poll_low_sn = poll_sn;
-          end else if (poll_offset < low_offset) begin
-            state_next.poll_low_sn = poll_sn;
-            if (!state_now.poll_high_valid) begin
+            state_next.poll_low_sn = highest_now;
+            state_next.poll_between = 1'b1;
+            if (!state_now.poll_high_valid || high_offset < look_span - 12'd1) begin
               state_next.poll_high_valid = 1'b1;
-              state_next.poll_high_sn = state_now.poll_low_sn;
+              state_next.poll_high_sn = rx_next_highest_now - 12'd1;
             end
-          end else if (!state_now.poll_high_valid || poll_offset > high_offset) begin
+          end
+        end else if (poll_offset[11] || poll_offset < highest_offset) begin
+          // trigger at once outside the window or below RX_Highest_Status
+          trigger_now = 1'b1;
+        end else if (!state_now.poll_low_valid) begin
+          state_next.poll_low_valid = 1'b1;
+          state_next.poll_low_sn = poll_sn;
+        end else if (poll_offset < low_offset) begin
+          // a new lowest; the old one becomes the highest or lies between
+          state_next.poll_low_sn = poll_sn;
+          if (state_now.poll_high_valid) begin
+            state_next.poll_between = 1'b1;
+          end else begin
             state_next.poll_high_valid = 1'b1;
+            state_next.poll_high_sn = state_now.poll_low_sn;
+          end
+        end else if (poll_offset > low_offset && !state_now.poll_high_valid) begin
+          state_next.poll_high_valid = 1'b1;
+          state_next.poll_high_sn = poll_sn;
+        end else if (poll_offset > low_offset && poll_offset != high_offset) begin
+          // a new highest pushes the old one between, or the poll lies between
+          state_next.poll_between = 1'b1;
+          if (poll_offset > high_offset) begin
             state_next.poll_high_sn = poll_sn;
           end
         end
@@ -811,7 +947,7 @@ module win_scan
 
       OP_END: begin
         // new RX_Highest_Status; after a scan from RX_Next it is kept unless RX_Next passed it
-        passed = below(highest_raw) | (state_now.highest_status == job_base);
+        passed = highest_below | (state_now.highest_status == job_base);
         if (job_kind != JOB_NEXT) begin
           highest_new = job_result;
           ahead_value = result_offset != 12'd0;
@@ -825,7 +961,9 @@ module win_scan
         state_next.highest_status = highest_new;
         ahead_write = 1'b1;
 
-        // release delayed polls, comparing with both candidates at once
+        // Release deferred polls, comparing with both candidates at once. Once the
+        // lowest is passed, the highest becomes the lowest, or the new
+        // RX_Highest_Status stands in for the polls between the two.
         low_offset = above(state_now.poll_low_sn, look_rx_next);
         high_offset = above(state_now.poll_high_sn, look_rx_next);
         if (job_kind != JOB_NEXT) begin
@@ -837,11 +975,13 @@ module win_scan
         end
         release_low = state_now.poll_low_valid & (low_offset[11] | release_low);
         release_high = state_now.poll_high_valid & (high_offset[11] | release_high);
-        if (release_low) begin
+        if (release_low && state_now.poll_high_valid && !release_high) begin
+          state_next.poll_low_sn = state_now.poll_between ? highest_new : state_now.poll_high_sn;
+          state_next.poll_high_valid = state_now.poll_between;
+        end else if (release_low || release_high) begin
           state_next.poll_low_valid = 1'b0;
-        end
-        if (release_high) begin
           state_next.poll_high_valid = 1'b0;
+          state_next.poll_between = 1'b0;
         end
         trigger_now = release_low | release_high;
 
@@ -867,7 +1007,9 @@ module win_scan
       end
 
       OP_RESTART: begin
-        if (restart_hole && !state_now.reassembly_running) begin
+        // judge against RX_Next_Highest as it is now, the answer only at span 1
+        if (!state_now.reassembly_running
+            && (restart_span > 12'd1 || (restart_span == 12'd1 && restart_hole))) begin
           state_next.reassembly_running = 1'b1;
           timer_next.reassembly_expiry = now + 17'(cfg_t_reassembly);
           timer_next.status_trigger = rx_next_highest_now;
@@ -947,6 +1089,30 @@ module win_scan
   assign expiry_ready = expiry_valid & ~restart_valid & ~expiry_settle;
 
   assign poll_done = op_d & (op_kind == OP_POLL);
+
+  // Note the entry or spill an issued poll operation takes. A re-establishment
+  // drops the polls of its bearer.
+  always_ff @(posedge clk) begin
+    if (op_issue && issue_kind == OP_POLL) begin
+      poll_index <= poll_first;
+      poll_spilled <= ~poll_any;
+    end
+  end
+
+  always_comb begin
+    spill_take = '0;
+    if (op_issue && issue_kind == OP_POLL && !poll_any) begin
+      spill_take = bit_of(issue_bearer);
+    end
+    if (op_d && op_kind == OP_REEST) begin
+      spill_take = spill_take | bit_of(op_bearer);
+    end
+    for (int e = 0; e < POLLS; e++) begin
+      poll_flight[e] = (op_b | op_c | op_d) & (op_kind == OP_POLL) & ~poll_spilled & (poll_index == 2'(e));
+      poll_release[e] = (poll_done & ~poll_spilled & (poll_index == 2'(e)))
+                      | (op_d & (op_kind == OP_REEST) & (poll_entry_bearer[e] == op_bearer));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1405,6 +1571,7 @@ module win_scan
   logic [BEARERS-1:0] requeue_next;
   logic [BEARERS-1:0] requeue_high;
   logic [BEARERS-1:0] sweep_clean;
+  logic [BEARERS-1:0] sweep_keep;
   logic [BEARERS-1:0] trigger_take;
 
   always_comb begin
@@ -1431,6 +1598,8 @@ module win_scan
       end
     end
     sweep_clean = (op_b && op_kind == OP_SWEEP && known(op_bearer)) ? bit_of(op_bearer) : '0;
+    // keep the event for a later visit while an expiry in hand blocks the start rule
+    sweep_keep = (op_d && op_kind == OP_SWEEP && look_dirty && expiry_busy) ? bit_of(op_bearer) : '0;
     trigger_take = (op_issue && !engine_want && issue_kind == OP_TRIGGER) ? bit_of(issue_bearer) : '0;
   end
 
@@ -1453,23 +1622,37 @@ module win_scan
 
       hole_state <= ((hole_state & ~hole_write) | (hole_value & hole_write)) & ~broadcast_bit & ~reest_bit;
 
-      dirty <= ((dirty & ~sweep_clean) | kept_bearers | hole_write | broadcast_bit) & ~reest_bit;
+      dirty <= ((dirty & ~sweep_clean) | sweep_keep | placed_bearers | hole_write | broadcast_bit) & ~reest_bit;
 
       // visit soon after RX_Next moves or a hole report arrives
       urgent <= ((urgent & ~sweep_clean) | hole_write | broadcast_bit) & ~reest_bit;
 
-      trigger_request <= ((trigger_request & ~trigger_take) | poll_overflow
+      trigger_request <= ((trigger_request & ~trigger_take) | poll_now
                          | (stat_trigger_valid ? bit_of(stat_trigger_bearer) : '0)) & ~reest_bit;
     end
   end
 
   // Control outputs
 
+  // Mirror the reports that wait for the builder alone, so that a drain answers
+  // them before the sweep.
+  logic [BEARERS-1:0] report_owed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_owed <= '0;
+    end else if (op_d) begin
+      report_owed[op_bearer] <= state_next.status_wanted & ~state_next.prohibit_running;
+    end
+  end
+
+  // count held requests, restarts and owed reports as work
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_idle <= 1'b0;
     end else begin
-      scan_idle <= (scan_state == SCAN_IDLE) & ~|waiting & ~expiry_valid & ~stat_pending & ~reest_pending;
+      scan_idle <= (scan_state == SCAN_IDLE) & ~|waiting & ~expiry_valid & ~stat_pending & ~reest_pending
+                 & ~restart_valid & ~sent_valid & ~|trigger_request & ~|report_owed & ~|poll_used & ~|poll_spill;
     end
   end
 
