@@ -64,7 +64,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=mbist +rf_fault=u_rf0 +rf_fault_addr=21 +rf_fault_bit=37 +rf_fault_value=0 +rf_fault_from_ns=6500",
+   "+test=mbist +mem_fault=u_bank5.u_int_hi:201:97:1:6500:11500,u_rf0:21:37:0:11500,u_rf1:10:4:1:11500,u_bank0.u_tag:3:63:0:11500,u_bank0.u_int_lo:128:0:1:11500,u_bank0.u_int_hi:255:127:0:11500,u_bank0.u_bitmap:77:31:1:11500",
    "+test=resets",
    "+test=axi",
    "+test=merge",

@@ -54,7 +54,7 @@
   "instance": "dut.u_bank0",
   "plusargs": [
    "+test=workload",
-   "+test=mbist",
+   "+test=mbist +mem_fault=u_bank5.u_int_hi:201:97:1:6500:11500,u_rf0:21:37:0:11500,u_rf1:10:4:1:11500,u_bank0.u_tag:3:63:0:11500,u_bank0.u_int_lo:128:0:1:11500,u_bank0.u_int_hi:255:127:0:11500,u_bank0.u_bitmap:77:31:1:11500",
    "+test=resets",
    "+test=axi",
    "+test=merge",

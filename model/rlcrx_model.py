@@ -165,6 +165,7 @@ class Model:
         self.race = None
         self.relaxed = {}
         self.reest_open = None
+        self.reest_requests = []
         self.epoch = 0
         self.ul_ready = 1
         self.recent_expiries = []
@@ -382,10 +383,9 @@ class Model:
         ack = bearer.rx_highest_status
         for index, (sn, start, end, count) in enumerate(entries):
             cost = COST_NACK + (COST_SO if start is not None else 0) + (COST_RANGE if count and count > 1 else 0)
+            # A cut inside the gaps of one SN leaves ACK_SN at that SN.
             if used + cost > self.budget:
                 ack = sn
-                if any(e[0] == sn for e in kept):
-                    raise CaseError("budget cuts the gaps of SN %d, choose another budget" % sn)
                 break
             used += cost
             kept.append((sn, start, end, count))
@@ -475,7 +475,7 @@ class Model:
         if sn in bearer.completed:
             self.count("duplicate")
             if poll:
-                raise CaseError("poll on a duplicate is left open by the specification")
+                self.trigger_status(bearer, 2)
             return
 
         bank = sn % BANKS
@@ -496,6 +496,12 @@ class Model:
             merged = merge_interval(slot.intervals, so, so + length - 1)
             if len(merged) > self.intervals:
                 self.drop_conflict(bearer, sn)
+                return
+
+            # Treat a segment that adds no byte as discarded, which answers its poll at once.
+            if not fresh and merged == slot.intervals and not (si == SI_LAST and not slot.last):
+                if poll:
+                    self.trigger_status(bearer, 2)
                 return
             slot.intervals = merged
             if so == 0:
@@ -566,6 +572,12 @@ class Model:
         index = len([op for op in self.ops if op[0] == "status"])
         self.ops.append(("status", index, bearer_number))
         bearer = self.bearers[bearer_number]
+        # Answer a request written during a re-establishment after the sweep
+        if self.reest_open is not None:
+            if relaxed:
+                raise CaseError("relaxed request during a re-establishment")
+            self.reest_requests.append(bearer_number)
+            return
         if relaxed:
             if bearer.t_prohibit is not None:
                 raise CaseError("relaxed request while t-StatusProhibit runs")
@@ -587,6 +599,9 @@ class Model:
         bearer.reset()
         for key in [k for k in self.slots if k[1] >> 3 == bearer_number]:
             del self.slots[key]
+        for number in self.reest_requests:
+            self.trigger_status(self.bearers[number], 2)
+        self.reest_requests = []
 
     def window(self, bearer_number):
         self.check_race()

@@ -174,6 +174,7 @@ module rlcrx_tb;
 
   // reset and MBIST windows
   int rst_low_cycles = 0;
+  longint rst_fall_cycle = -100000;
   longint rst_rise_cycle = -100000;
   int mbist_high_cycles = 0;
   longint mbist_fall_cycle = -100000;
@@ -263,8 +264,10 @@ module rlcrx_tb;
     cycle++;
 
     // track reset and MBIST windows
-    if (!rst_n) rst_low_cycles++;
-    else if (rst_low_cycles > 0) begin
+    if (!rst_n) begin
+      if (rst_low_cycles == 0) rst_fall_cycle = cycle;
+      rst_low_cycles++;
+    end else if (rst_low_cycles > 0) begin
       rst_low_cycles = 0;
       rst_rise_cycle = cycle;
     end
@@ -287,8 +290,9 @@ module rlcrx_tb;
     watch_thru();
   end
 
+  // After a short reset the outputs still have four cycles to fall.
   function automatic bit quiet_window();
-    return rst_low_cycles >= 6 || cycle - rst_rise_cycle < 256 ||
+    return rst_low_cycles >= 6 || (cycle - rst_rise_cycle < 256 && cycle - rst_fall_cycle >= 4) ||
            mbist_high_cycles >= 8 || cycle - mbist_fall_cycle < 256;
   endfunction
 
@@ -464,7 +468,9 @@ module rlcrx_tb;
       if (offset(sn, first_sn) < previous || (offset(sn, first_sn) == previous && !beat[NB_E2]))
         error("NACK_SN not ascending");
       previous = offset(sn, first_sn) + count - 1;
-      if (offset(ack, sn) == 0 || offset(ack, sn) > 2048 || offset(ack, sn) < count)
+      // A budget cut inside the gaps of one SN leaves ACK_SN at that SN.
+      if (!(beat[NB_E2] && !beat[NB_E3] && sn == ack) &&
+          (offset(ack, sn) == 0 || offset(ack, sn) > 2048 || offset(ack, sn) < count))
         error($sformatf("NACK_SN %0d not below ACK_SN %0d", sn, ack));
       cost += COST_NACK + (beat[NB_E2] ? COST_SO : 0) + (beat[NB_E3] ? COST_RANGE : 0);
       for (int k = 0; k < count; k++) nacked[(sn + k) & 4095] = 1;
@@ -931,10 +937,16 @@ module rlcrx_tb;
           for (int b = 0; b < 32; b++)
             foreach (expected_reports[b][k])
               if (expected_reports[b][k].relaxed && expected_reports[b][k].op == int'(a[0])) relaxed = 1'b1;
-          if (!relaxed) settle();
+          // A request during a re-establishment goes at once, while the drain holds.
+          if (!relaxed && !reest_running) settle();
           write_reg(REG_BEARER_SEL, 32'(a[1]));
           axi_write(REG_CTRL, 32'h2, resp, accepted);
           status_cycle[int'(a[0])] = accepted - 4;
+          if (reest_running) begin
+            logic [31:0] data;
+            read_reg(REG_REEST, data);
+            if (!data[31]) error($sformatf("%s: status request not written while REEST bit 31 read 1", name));
+          end
         end
         "ulready": begin
           @(negedge clk);
@@ -994,6 +1006,153 @@ module rlcrx_tb;
     $display("  %s done at cycle %0d, %0d deliveries, %0d STATUS reports", name, cycle, delivered_total,
              reports_total);
     directed = 1'b0;
+  endtask
+
+  // STATUS reports taken on the uplink, logged at the rising edge for the directed cases
+  bit [63:0] uplink_beats[$];
+  bit [63:0] uplink_header[$];
+  int uplink_first[$];
+  longint uplink_cycle[$];
+  bit [63:0] uplink_nacks[$];
+
+  always @(posedge clk) begin
+    if (rst_n && ul_valid && ul_ready) begin
+      if (ul_last) begin
+        uplink_header.push_back(ul_data);
+        uplink_first.push_back(uplink_nacks.size());
+        uplink_cycle.push_back(cycle);
+        foreach (uplink_beats[i]) uplink_nacks.push_back(uplink_beats[i]);
+        uplink_beats.delete();
+      end else begin
+        uplink_beats.push_back(ul_data);
+      end
+    end
+  end
+
+  function automatic void uplink_clear();
+    uplink_beats.delete();
+    uplink_header.delete();
+    uplink_first.delete();
+    uplink_cycle.delete();
+    uplink_nacks.delete();
+  endfunction
+
+  function automatic bit uplink_matches(int index, bit [63:0] expected[$]);
+    int n;
+    n = int'(uplink_header[index][HB_COUNT +: 10]);
+    if (n + 1 != expected.size()) return 1'b0;
+    for (int i = 0; i < n; i++)
+      if (uplink_nacks[uplink_first[index] + i] != expected[i]) return 1'b0;
+    return uplink_header[index] == expected[n];
+  endfunction
+
+  function automatic string uplink_text(int index);
+    string text;
+    text = $sformatf("bearer %0d ACK_SN %0d", uplink_header[index][HB_BEARER +: 5],
+                     uplink_header[index][HB_ACK_SN +: 12]);
+    for (int i = 0; i < int'(uplink_header[index][HB_COUNT +: 10]); i++) begin
+      bit [63:0] beat;
+      beat = uplink_nacks[uplink_first[index] + i];
+      text = {text, $sformatf(" NACK_SN %0d", beat[NB_SN +: 12])};
+      if (beat[NB_E2]) text = {text, $sformatf(" SO %0d-%0d", beat[NB_SOSTART +: 16], beat[NB_SOEND +: 16])};
+      if (beat[NB_E3]) text = {text, $sformatf(" range %0d", beat[NB_RANGE +: 8])};
+    end
+    return text;
+  endfunction
+
+  // re-establishments that meet a t-Reassembly expiry of the bearer
+  localparam int EXPIRY_BEARER = 17;
+  localparam int EXPIRY_OTHER = 18;
+
+  // Start each trial from a core reset, so that the tick and the bearer visits keep
+  // their phase and a spacing always meets the expiry at the same point. With a
+  // hold_cycles of zero or more, another bearer's report is held by ul_ready until
+  // that many cycles after the REEST write is issued.
+  task automatic reest_expiry_trial(int epoch, int spacing, int hold_cycles);
+    bit [63:0] old_report[$];
+    longint last;
+    longint written;
+    longint lanes_back;
+    longint start;
+    logic [1:0] resp;
+    string held;
+    int bearer;
+    bearer = EXPIRY_BEARER;
+    core_reset();
+    wait_ready();
+    enable_all();
+    write_reg(REG_TICK_DIV, 32'd15);
+    write_reg(REG_T_REASSEMBLY, 32'd4);
+    write_reg(REG_T_STATUS_PROHIBIT, 32'd2);
+    uplink_clear();
+
+    // report of the old state: NACK 5, NACK 6 from byte 49, ACK_SN 7
+    old_report.push_back(64'(5) | (64'(1) << NB_E1));
+    old_report.push_back(64'(6) | (64'(1) << NB_E2) | (64'(49) << NB_SOSTART) | (64'hFFFF << NB_SOEND));
+    old_report.push_back(64'(bearer) | (64'(7) << HB_ACK_SN) | (64'(1) << HB_E1) | (64'(2) << HB_COUNT));
+
+    // another bearer's report held by ul_ready
+    held = "";
+    if (hold_cycles >= 0) begin
+      @(negedge clk);
+      ul_hold = 1'b1;
+      write_reg(REG_BEARER_SEL, 32'(EXPIRY_OTHER));
+      write_reg(REG_CTRL, 32'h2);
+      held = $sformatf(", another report held %0d cycles past the write", hold_cycles);
+    end
+
+    // SNs 0 to 4 whole, 5 never, 6 as bytes 0-11 and 12-48
+    for (int sn = 0; sn < 5; sn++) push_sdu(sn % 4, bearer, sn, 1, epoch);
+    push_segment(2, make_desc(bearer, 6, 1, 0, 12, 0, sdu_base(bearer, 6, epoch), 0), -1);
+    push_segment(2, make_desc(bearer, 6, 3, 12, 37, 0, sdu_base(bearer, 6, epoch) + 12, 0), -1);
+    lanes_drain();
+    last = cycle;
+
+    // write REEST, release the held report, and wait for the lanes
+    while (cycle - last < spacing - 4) @(negedge clk);
+    start = cycle;
+    fork
+      axi_write(REG_REEST, 32'(bearer), resp, written);
+    join_none
+    while (mac_ready == 4'hF && cycle - start < 40) @(negedge clk);
+    if (hold_cycles >= 0) begin
+      while (cycle - start < hold_cycles) @(negedge clk);
+      ul_hold = 1'b0;
+    end
+    while (mac_ready != 4'hF && cycle - start < 3000) @(negedge clk);
+    if (mac_ready != 4'hF) error("reest_expiry: lanes still held 3,000 cycles after the REEST write");
+    lanes_back = cycle;
+    cycles(200);
+    $display("  REEST %0d cycles after the last segment%s, %0d STATUS reports", written - last, held,
+             uplink_header.size());
+
+    // Only the old report may go out, and only before the lanes come back.
+    for (int k = 0; k < uplink_header.size(); k++) begin
+      if (int'(uplink_header[k][HB_BEARER +: 5]) != bearer) continue;
+      if (uplink_cycle[k] >= lanes_back)
+        error($sformatf("reest_expiry: STATUS %s %0d cycles after the re-establishment", uplink_text(k),
+                        uplink_cycle[k] - lanes_back));
+      else if (!uplink_matches(k, old_report))
+        error($sformatf("reest_expiry: STATUS %s before the re-establishment is not of the old state",
+                        uplink_text(k)));
+    end
+    check_window(bearer, 0, 0);
+    check_outstanding("reest_expiry");
+  endtask
+
+  task automatic test_reest_expiry();
+    $display("case reest_expiry");
+    reports_allowed = 1'b1;
+
+    // the drain ends around the expiry, which the scan takes at the bearer's visit
+    for (int k = 0; k < 8 * loop_scale; k++) reest_expiry_trial(k, 140 + 2 * k, -1);
+
+    // the expiry's report waits behind another bearer's, and the drain ends as that one goes
+    for (int k = 0; k < 8 * loop_scale; k++) reest_expiry_trial(k, 300, 14 + 4 * k);
+
+    reports_allowed = 1'b0;
+    $display("  reest_expiry done at cycle %0d, %0d deliveries, %0d STATUS reports", cycle, delivered_total,
+             reports_total);
   endtask
 
   // start of a run: both resets, then the sweep
@@ -1134,7 +1293,7 @@ module rlcrx_tb;
     longint done_cycle;
     longint fall;
     logic [31:0] data;
-    string target;
+    string faults;
     watchdog_cycles = 9000;
     power_up();
     enable_all();
@@ -1178,69 +1337,131 @@ module rlcrx_tb;
     expect_counter(REG_CNT_CONFLICT, 0, 0, "conflict after MBIST");
     expect_counter(REG_CNT_DUPLICATE, 0, 0, "duplicate after MBIST");
 
-    // run MBIST again on the stuck-at cell
-    if ($value$plusargs("rf_fault=%s", target)) mbist_fault(target);
+    // run MBIST again on the stuck-at cells
+    if ($value$plusargs("mem_fault=%s", faults)) mbist_faults(faults);
   endtask
 
-  // MBIST with a stuck-at cell in one register file
-  // The register file models arm the fault from the same plusargs, so the test
-  // reads them to know which macro must fail, where and from what time.
-  task automatic mbist_fault(string target);
-    int address;
-    int bit_index;
-    int value;
-    int from_ns;
-    int faulty;
+  // field of a list
+  function automatic string field(string text, int index, byte separator);
+    int start;
+    int count;
+    start = 0;
+    count = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == separator) begin
+        if (count == index) return text.substr(start, i - 1);
+        count++;
+        start = i + 1;
+      end
+    end
+    return "";
+  endfunction
+
+  // decimal number, or -1
+  function automatic int number(string text);
+    if (text.len() == 0) return -1;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9") return -1;
+    end
+    return text.atoi();
+  endfunction
+
+  // MBIST_RESULT index of a macro path, or -1
+  function automatic int fault_macro(string path);
+    string roles[4];
+    roles = '{"u_tag", "u_int_lo", "u_int_hi", "u_bitmap"};
+    for (int r = 0; r < 2 * loop_scale; r++) begin
+      if (has_text(path, $sformatf("u_rf%0d", r))) return MACROS - 2 + r;
+    end
+    for (int b = 0; b < BANKS * loop_scale; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (has_text(path, $sformatf("u_bank%0d", b)) && has_text(path, roles[k])) return 4 * b + k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // MBIST on stuck-at cells
+  // The macro models arm the cells from the same plusarg, so the test reads it
+  // to know which macros must fail, at which word and when. MBIST runs once at
+  // each time that a cell sticks or is released.
+  task automatic mbist_faults(string list);
+    int macro[$];
+    int word[$];
+    int from_ns[$];
+    int until_ns[$];
+    int times[$];
     longint start;
     longint done_cycle;
     logic [31:0] data;
 
-    // find the faulty macro, 32 for u_rf0 and 33 for u_rf1
-    if (!$value$plusargs("rf_fault_addr=%d", address)) address = 0;
-    if (!$value$plusargs("rf_fault_bit=%d", bit_index)) bit_index = 0;
-    if (!$value$plusargs("rf_fault_value=%d", value)) value = 0;
-    faulty = -1;
-    for (int r = 0; r < 2 * loop_scale; r++)
-      if (has_text(target, $sformatf("u_rf%0d", r))) faulty = MACROS - 2 + r;
-    if (faulty < 0) begin
-      error({"+rf_fault names neither u_rf0 nor u_rf1: ", target});
-      return;
+    // read the faults
+    for (int k = 0; field(list, k, ",") != ""; k++) begin
+      string fault;
+      fault = field(list, k, ",");
+      macro.push_back(fault_macro(field(fault, 0, ":")));
+      word.push_back(number(field(fault, 1, ":")));
+      from_ns.push_back(number(field(fault, 4, ":")));
+      until_ns.push_back((field(fault, 5, ":") == "") ? 0 : number(field(fault, 5, ":")));
+      if (macro[k] < 0 || word[k] < 0 || from_ns[k] <= 0 || until_ns[k] < 0) begin
+        error({"+mem_fault entry names no macro or lacks a word or time: ", fault});
+        return;
+      end
+      $display("macro %0d: bit %s of word %0d stuck at %s from %0d ns%s", macro[k], field(fault, 2, ":"), word[k],
+               field(fault, 3, ":"), from_ns[k], (until_ns[k] > 0) ? $sformatf(" to %0d ns", until_ns[k]) : "");
+      times.push_back(from_ns[k]);
+      if (until_ns[k] > 0) times.push_back(until_ns[k]);
     end
-    $display("macro %0d: bit %0d of word %0d stuck at %0d", faulty, bit_index, address, value);
+    times.sort();
+    times = times.unique();
 
-    // The fault-free part must end before the cell sticks, or the two would overlap.
-    if (!$value$plusargs("rf_fault_from_ns=%d", from_ns)) from_ns = 0;
-    $display("fault-free part done at %0.1f ns, cell sticks at %0d ns", $realtime, from_ns);
-    if ($realtime >= from_ns) begin
-      error($sformatf("fault-free part ran to %0.1f ns, past +rf_fault_from_ns=%0d", $realtime, from_ns));
-      return;
+    foreach (times[t]) begin
+      logic [31:0] expected[MACROS];
+      int stuck;
+
+      // A single stuck bit first fails at its own word, a 1 in the r0 of
+      // March element 1 and a 0 in the r1 of element 2.
+      stuck = 0;
+      for (int m = 0; m < MACROS * loop_scale; m++) expected[m] = 32'h0;
+      foreach (macro[k]) begin
+        if (from_ns[k] <= times[t] && (until_ns[k] == 0 || until_ns[k] > times[t])) begin
+          if (expected[macro[k]] != 32'h0) error($sformatf("two stuck-at cells in macro %0d", macro[k]));
+          expected[macro[k]] = 32'h8000_0000 | 32'(word[k]);
+          stuck++;
+        end
+      end
+
+      // The previous part must end before the cells change, or the two would overlap.
+      $display("previous part done at %0.1f ns, %0d stuck-at cells from %0d ns", $realtime, stuck, times[t]);
+      if ($realtime >= times[t]) begin
+        error($sformatf("previous part ran to %0.1f ns, past the fault time %0d ns", $realtime, times[t]));
+        return;
+      end
+
+      // wait for the cells
+      watchdog_cycles = int'(cycle) + int'((times[t] - $realtime) / period_ns) + 6000;
+      while ($realtime < times[t]) @(negedge clk);
+
+      // run MBIST from an idle block
+      @(negedge clk);
+      mbist_mode = 1'b1;
+      cycles(40);
+      mbist_run(data, start, done_cycle);
+      $display("MBIST done after %0d cycles, STATUS %08h", done_cycle - start, data);
+      if (data[3]) error("STATUS shows MBIST running after the run is done");
+      if (data[5] && stuck > 0) error($sformatf("MBIST passes with %0d stuck-at cells", stuck));
+      if (!data[5] && stuck == 0) error("MBIST fails with no stuck-at cell");
+      if (done_cycle - start >= 3000) error($sformatf("MBIST took %0d cycles", done_cycle - start));
+
+      // expect each faulty macro's first failing word and a pass elsewhere
+      for (int m = 0; m < MACROS * loop_scale; m++)
+        expect_reg(REG_MBIST_BASE + 12'(4 * m), expected[m], $sformatf("macro %0d at %0d ns", m, times[t]));
+
+      // leave MBIST mode
+      @(negedge clk);
+      mbist_mode = 1'b0;
+      wait_ready();
     end
-
-    // wait for the stuck-at cell
-    watchdog_cycles = int'(cycle) + int'((from_ns - $realtime) / period_ns) + 6000;
-    while ($realtime < from_ns) @(negedge clk);
-
-    // run MBIST from an idle block
-    @(negedge clk);
-    mbist_mode = 1'b1;
-    cycles(40);
-    mbist_run(data, start, done_cycle);
-    $display("MBIST done after %0d cycles, STATUS %08h", done_cycle - start, data);
-    if (data[3]) error("STATUS shows MBIST running after the run is done");
-    if (data[5]) error("MBIST passes with a stuck-at cell in a register file");
-    if (done_cycle - start >= 3000) error($sformatf("MBIST took %0d cycles", done_cycle - start));
-
-    // expect a fail at the word in the faulty file and a pass elsewhere
-    for (int m = 0; m < MACROS * loop_scale; m++) begin
-      logic [31:0] expected;
-      expected = (m == faulty) ? (32'h8000_0000 | 32'(address)) : 32'h0;
-      expect_reg(REG_MBIST_BASE + 12'(4 * m), expected, $sformatf("macro %0d", m));
-    end
-
-    // leave MBIST mode
-    @(negedge clk);
-    mbist_mode = 1'b0;
-    wait_ready();
   endtask
 
   // resets of each domain alone
@@ -1372,6 +1593,126 @@ module rlcrx_tb;
     read_reg(REG_CNT_DUPLICATE, data);
     dropped = longint'(data);
     if (dropped != 0) error("duplicates counted around the AXI reset");
+  endtask
+
+  // core resets of one to four cycles, and MBIST mode over held deliveries
+  task automatic test_reset_pulses();
+    watchdog_cycles = int'(cycle) + 16000;
+    core_reset();
+    wait_ready();
+    for (int width = 1; width <= 4; width++) begin
+      pulse_over_deliveries(width);
+      for (int lead = 0; lead < 3; lead++) pulse_over_drops(width, 24 + lead);
+    end
+    mbist_over_deliveries();
+  endtask
+
+  // Change rst_n between clock edges, so that exactly WIDTH rising edges sample it low.
+  task automatic core_pulse(int width);
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    pdcp_hold = 1'b0;
+    clear_lanes();
+    repeat (width) @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Pulse rst_n and watch the PDCP ports from the fourth cycle to the end of the sweep.
+  task automatic pulse_and_sweep(int width);
+    int valid_cycles;
+    longint taken_from;
+    valid_cycles = 0;
+    taken_from = delivered_total;
+    fork
+      core_pulse(width);
+    join_none
+    wait (!rst_n);
+    for (int step = 0; step < 600; step++) begin
+      @(negedge clk);
+      if (step >= 4 && mac_ready == 4'hF) break;
+      if (step == 4) begin
+        clear_expected();
+        taken_from = delivered_total;
+      end
+      if (step >= 4 && pdcp_valid != 0) valid_cycles++;
+    end
+    wait_ready();
+    if (valid_cycles > 0)
+      error($sformatf("pdcp_valid high in %0d cycles of the sweep after a core reset of %0d cycles", valid_cycles,
+                      width));
+    if (delivered_total != taken_from)
+      error($sformatf("%0d deliveries taken in the sweep after a core reset of %0d cycles",
+                      delivered_total - taken_from, width));
+  endtask
+
+  // deliveries held in the banks, then PDCP ready and a short reset
+  task automatic pulse_over_deliveries(int width);
+    $display("core reset of %0d cycles over held deliveries", width);
+    enable_all();
+    @(negedge clk);
+    pdcp_hold = 1'b1;
+    for (int sn = 0; sn < 40; sn++) push_sdu(sn % 4, 3, sn, 1, width % 4);
+    lanes_drain();
+    cycles(40);
+    if (pdcp_valid != 2'b11) error("PDCP ports not both valid before the core reset");
+    pulse_and_sweep(width);
+  endtask
+
+  // repeats of completed SNs on all lanes, then a short reset, then no traffic
+  task automatic pulse_over_drops(int width, int lead);
+    string names[8];
+    names = '{"accepted", "malformed", "disabled", "duplicate", "window", "conflict", "delivered", "status"};
+    $display("core reset of %0d cycles after %0d cycles of repeats", width, lead);
+    enable_all();
+    for (int sn = 0; sn < 32; sn++) push_sdu(sn % 4, 2, sn, 1, lead % 4);
+    settle();
+    for (int r = 0; r < 48; r++) begin
+      for (int i = 0; i < 4; i++) begin
+        int sn;
+        sn = (4 * r + i) % 32;
+        push_segment(i, make_desc(2, sn, 0, 0, 100, 0, sdu_base(2, sn, 0), 0), -1);
+      end
+    end
+    cycles(lead);
+    pulse_and_sweep(width);
+    foreach (names[k])
+      expect_counter(REG_CNT_ACCEPTED + 12'(4 * k), 0, 0,
+                     $sformatf("%s after a core reset of %0d cycles", names[k], width));
+  endtask
+
+  // CNT_DELIVERED with both PDCP ports held, before and after MBIST mode discards them
+  task automatic mbist_over_deliveries();
+    longint base;
+    $display("MBIST mode over deliveries held at the PDCP ports");
+    core_reset();
+    wait_ready();
+    base = delivered_total;
+    enable_all();
+    @(negedge clk);
+    pdcp_hold = 1'b1;
+    for (int sn = 0; sn < 16; sn++) push_sdu(sn % 4, 4, sn, 1, 0);
+    lanes_drain();
+    cycles(40);
+
+    // take a few, then hold both ports again
+    pdcp_hold = 1'b0;
+    cycles(2);
+    pdcp_hold = 1'b1;
+    cycles(40);
+    if (pdcp_valid != 2'b11) error("PDCP ports not both valid before MBIST mode");
+    expect_counter(REG_CNT_DELIVERED, delivered_total - base, delivered_total - base, "delivered with both ports held");
+
+    // enter and leave MBIST mode with both ports valid
+    @(negedge clk);
+    mbist_mode = 1'b1;
+    cycles(40);
+    mbist_mode = 1'b0;
+    pdcp_hold = 1'b0;
+    wait_ready();
+    expect_counter(REG_CNT_DELIVERED, delivered_total - base, delivered_total - base,
+                   "delivered after MBIST mode discarded the held deliveries");
   endtask
 
   // register access rules
@@ -1736,6 +2077,7 @@ module rlcrx_tb;
     wait (test_ready);
     if (test_name == "resets") begin
       test_resets();
+      test_reset_pulses();
       finish_run();
     end
   end
@@ -1763,12 +2105,13 @@ module rlcrx_tb;
     case (test_name)
       "inorder": names = '{"inorder_hole"};
       "window": names = '{"window_wrap", "window_highest", "window_old", "window_scan", "window_edges",
-                          "window_search"};
+                          "window_search", "window_jump_query", "window_jump_highest"};
       "status": names = '{"status_budget", "status_reassembly", "status_hole", "status_poll", "status_ranges",
-                          "status_rescan"};
+                          "status_rescan", "status_cut", "status_discard", "status_repeat", "status_deferred",
+                          "status_restart", "status_restart_walk", "status_behind"};
       "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks", "segments_bounds",
                             "segments_intervals", "segments_gaps"};
-      "reest": names = '{"reest_fifo", "reest_partial", "reest_scan", "reest_quiet"};
+      "reest": names = '{"reest_fifo", "reest_partial", "reest_scan", "reest_quiet", "reest_request"};
       "bank0": names = '{"bank0_flood", "bank0_buffer", "bank0_holes", "bank0_expiry"};
       "backpressure": names = '{"backpressure_mix"};
       default: names = {};
@@ -1785,6 +2128,7 @@ module rlcrx_tb;
         ul_stall_pct = 50;
       end
       foreach (names[k]) run_case(names[k]);
+      if (test_name == "reest") test_reest_expiry();
       finish_run();
     end
   end

@@ -148,6 +148,20 @@ def test_segment_during_reestablishment_is_refused():
         run(["reest 3", "whole 3 0 1", "reestwait"])
 
 
+def test_request_during_reestablishment_is_answered_after_the_sweep():
+    lines = ["whole 3 1 1", "sync", "whole 3 2 3", "sync", "wait 12", "sync", "wait 6", "reest 3", "status 3"]
+    m = run(lines)
+    assert [header_fields(r[-1])["ack"] for r in reports(m, 3)] == [5]
+    m = run(lines + ["reestwait"])
+    beats = reports(m, 3)[-1]
+    assert len(reports(m, 3)) == 2 and beats == [3]
+    assert header_fields(beats[-1]) == {"bearer": 3, "ack": 0, "e1": 0, "count": 0}
+    m = model.run_case((ROOT / "tests/cases/reest_request.case").read_text().splitlines())
+    assert [header_fields(r[-1])["ack"] for r in reports(m, 3)] == [5, 5, 0]
+    with pytest.raises(model.CaseError):
+        run(["reest 3", "status 3 relaxed", "reestwait"])
+
+
 # DR-4 and slot conflicts
 def test_whole_sdus_pass_a_held_slot():
     m = run(["set t_reassembly 200", "whole 13 100 1", "seg 13 0 F 0 50", "sync", "seg 13 64 F 0 50",
@@ -220,10 +234,19 @@ def test_budget_cut(budget, nacks, ack):
     assert all(nack_fields(b)["e1"] == 1 for b in beats[:-2]) and nack_fields(beats[-2])["e1"] == 0
 
 
-def test_cut_inside_the_gaps_of_one_sn_is_refused():
-    with pytest.raises(model.CaseError):
-        run(["seg 11 0 F 0 10", "seg 11 0 M 20 10", "seg 11 0 L 40 10", "whole 11 1 1", "sync", "wait 12",
+def test_cut_inside_the_gaps_of_one_sn():
+    m = run(["whole 11 1 1", "sync", "seg 11 0 F 0 10", "seg 11 0 M 20 10", "seg 11 0 L 40 10", "sync", "wait 12",
              "wait 14", "budget 10", "status 11"])
+    beats = reports(m, 11)[-1]
+    assert [(nack_fields(b)["sn"], nack_fields(b)["so_start"], nack_fields(b)["so_end"]) for b in beats[:-1]] == \
+        [(0, 10, 19)]
+    assert header_fields(beats[-1])["ack"] == 0
+
+    m = model.run_case((ROOT / "tests/cases/status_cut.case").read_text().splitlines())
+    cut = [[(nack_fields(b)["so_start"], nack_fields(b)["so_end"]) for b in r[:-1]] for r in reports(m, 3)]
+    acks = [header_fields(r[-1])["ack"] for r in reports(m, 3)]
+    assert cut[1:] == [[(0, 19), (30, 49)], [(0, 19)], [(0, 19), (30, 49), (60, 0xFFFF)]]
+    assert acks[1:] == [0, 0, 2]
 
 
 def test_ranges_split_at_255():
@@ -263,6 +286,35 @@ def test_delayed_poll_joins_the_expiry_report():
     m = model.run_case((ROOT / "tests/cases/status_poll.case").read_text().splitlines())
     acks = [header_fields(r[-1])["ack"] for r in reports(m, 10)]
     assert acks == [20, 25, 25]
+
+
+def test_poll_on_a_discarded_segment_triggers_at_once():
+    m = run(["set t_reassembly 200", "whole 4 10 1", "sync", "seg 4 10 W 0 100 poll"])
+    assert len(reports(m, 4)) == 1 and not m.bearers[4].polls
+    m = run(["set t_reassembly 200", "whole 4 10 1", "seg 4 12 F 0 100", "sync", "seg 4 12 M 20 30 poll"])
+    assert len(reports(m, 4)) == 1 and not m.bearers[4].polls
+    m = model.run_case((ROOT / "tests/cases/status_discard.case").read_text().splitlines())
+    assert [header_fields(r[-1]) for r in reports(m, 4)] == [{"bearer": 4, "ack": 0, "e1": 0, "count": 0}] * 2
+
+
+def test_discarded_segment_starts_no_timer():
+    lines = ["whole 5 1 1", "sync", "seg 5 2 F 0 50", "whole 5 3 1", "sync", "wait 12", "wait 12"]
+    m = run(lines)
+    assert m.bearers[5].t_reassembly is None
+    m = run(lines + ["whole 5 1 1", "seg 5 2 M 10 20"])
+    assert m.bearers[5].t_reassembly is None
+    m = run(lines + ["seg 5 2 M 40 20"])
+    assert m.bearers[5].t_reassembly is not None
+    m = model.run_case((ROOT / "tests/cases/status_repeat.case").read_text().splitlines())
+    assert [header_fields(r[-1])["ack"] for r in reports(m, 5)] == [2, 4]
+    assert [header_fields(r[-1])["ack"] for r in reports(m, 6)] == [2, 4]
+
+
+def test_every_deferred_poll_is_kept():
+    m = model.run_case((ROOT / "tests/cases/status_deferred.case").read_text().splitlines())
+    for bearer in range(1, 7):
+        assert [header_fields(r[-1])["ack"] for r in reports(m, bearer)] == [5]
+    assert [header_fields(r[-1])["ack"] for r in reports(m, 8)] == [7, 12, 17]
 
 
 def test_timer_started_inside_a_burst_is_refused():
