@@ -329,13 +329,13 @@ The spine runs south to north in the order of the data, and its registers are fe
      - 70 µm
      - ``lane_in``, the crossbar's credits and priorities, the first through-bus stage
    * - middle
-     - 120 µm, centred on the channel between rows 1 and 2
+     - 150 µm, centred on the channel between rows 1 and 2
      - ``win_scan`` with its two register files, ``mbist_seq``, ``csr``, ``axi_slave``, the crossbar's lane registers, the top's reset and mode registers, the second through-bus stage
    * - north
      - 70 µm
      - ``dlv_arb``, ``status_build``, the third through-bus stage
 
-The middle fence lies opposite the west-edge AXI and test pins, which reach the spine through the channel between rows 1 and 2. The crossbar's lane registers feed all eight banks, so in the middle their longest path to a bank is about 500 µm instead of 1,000 µm from the south end. The lanes' side of those registers has slack, and the credits and priorities stay beside the lanes. ``dlv_arb`` stays at the north end with the PDCP ports, because its grant waits for ``pdcp_ready``, which arrives late at that edge.
+The middle fence lies opposite the west-edge AXI and test pins, which reach the spine through the channel between rows 1 and 2. Global placement fills it to a density of at most 45%, because at 55% the cells of ``csr``, the crossbar and the through bus beside the port clusters of the west banks in rows 1 and 2 left too few vertical tracks for global routing. The crossbar's lane registers feed all eight banks, so in the middle their longest path to a bank is about 500 µm instead of 1,000 µm from the south end. The lanes' side of those registers has slack, and the credits and priorities stay beside the lanes. ``dlv_arb`` stays at the north end with the PDCP ports, because its grant waits for ``pdcp_ready``, which arrives late at that edge.
 
 Every bank input except ``dlv_pop`` is registered inside the bank, and every output comes from a flop. The spine drives bank inputs from its own unit registers and captures bank outputs in the consuming unit, so a bank port path is flop to flop in one cycle, with up to 1,000 µm of repeated spine wire and one level of selection. The spine adds no register of its own at the bank edge. The bank's port budgets must hold in all eight placements, and the flat timing check (``make flat-timing``) measures each bank port of the routed top against them.
 

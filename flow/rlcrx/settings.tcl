@@ -51,7 +51,7 @@ set min_clock_layer M4
 # Spine fences, heights in um from the south edge, around the middle and from
 # the north edge
 set south_height 70.0
-set middle_height 120.0
+set middle_height 150.0
 set north_height 70.0
 
 # Strips beside the banks kept free of cells, in um from the bank edge, over
@@ -97,7 +97,9 @@ set regfile_stripe_pitch 1.2
 set regfile_stripe_offset 0.24
 
 # Placement
-set place_density 0.55
+# At 0.55 the middle fence's cells beside the west banks' port clusters left
+# too few vertical tracks for global routing.
+set place_density 0.45
 # Share of the routing capacity that the placement's routability step lets
 # global routes fill before it swells cells
 set place_route_target 1.0

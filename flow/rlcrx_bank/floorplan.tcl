@@ -56,14 +56,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 
 # Put every port on the spine edge, each interface beside the logic it feeds
 # Segment input and the RX_Next broadcast go to issue and the tag check,
-# delivery and hole reports leave from M2 beside the intervals, gap reads
-# sit by the interval macros and scanner traffic by the bitmap. Clock,
-# reset and test pins take the middle of the edge.
+# delivery, drop, verdict and hole reports leave from M2 beside the
+# intervals, gap reads sit by the interval macros and scanner traffic by the
+# bitmap. Clock, reset and test pins take the middle of the edge.
 set middle_high [expr {$low(int_hi) + 12}]
 set middle_low [expr {$high(int_lo) - 12}]
 set grouped {}
 lappend grouped {*}[pin_group segment {seg_* rxn_* reest_*} right $low(tag) $high(tag)]
-lappend grouped {*}[pin_group delivery {dlv_* drop_* hole_* sweep_busy} right [expr {($low(int_hi) + $high(int_hi)) / 2}] [expr {$high(int_hi) - 2}]]
+lappend grouped {*}[pin_group delivery {dlv_* drop_* hole_* verdict_* sweep_busy} right [expr {($low(int_hi) + $high(int_hi)) / 2}] [expr {$high(int_hi) - 2}]]
 lappend grouped {*}[pin_group control {clk rst_n test_mode scan_en mbist_* scan_in* scan_out* bank_id*} right $middle_low $middle_high]
 lappend grouped {*}[pin_group gap {gap_*} right $low(int_lo) [expr {$middle_low - 2}]]
 lappend grouped {*}[pin_group scanner {bmp_*} right $low(bitmap) $high(bitmap)]
