@@ -2110,7 +2110,7 @@ module rlcrx_tb;
                           "status_rescan", "status_cut", "status_discard", "status_repeat", "status_deferred",
                           "status_restart", "status_restart_walk", "status_behind"};
       "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks", "segments_bounds",
-                            "segments_intervals", "segments_gaps"};
+                            "segments_intervals", "segments_gaps", "segments_covered", "segments_last_mark"};
       "reest": names = '{"reest_fifo", "reest_partial", "reest_scan", "reest_quiet", "reest_request"};
       "bank0": names = '{"bank0_flood", "bank0_buffer", "bank0_holes", "bank0_expiry"};
       "backpressure": names = '{"backpressure_mix"};

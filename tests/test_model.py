@@ -297,6 +297,18 @@ def test_poll_on_a_discarded_segment_triggers_at_once():
     assert [header_fields(r[-1]) for r in reports(m, 4)] == [{"bearer": 4, "ack": 0, "e1": 0, "count": 0}] * 2
 
 
+def test_new_last_mark_is_placed_and_a_held_one_is_discarded():
+    m = run(["set t_reassembly 200", "seg 7 5 F 0 100", "seg 7 5 M 200 100", "seg 7 5 L 250 50", "sync",
+             "seg 7 5 M 100 100"])
+    assert [(d[1], d[2]) for d in m.deliveries] == [(5, 300)]
+    m = run(["set t_reassembly 200", "seg 7 13 F 0 100", "seg 7 13 L 200 100", "sync", "seg 7 13 L 250 50 poll"])
+    assert len(reports(m, 7)) == 1 and not m.bearers[7].polls
+    m = model.run_case((ROOT / "tests/cases/segments_last_mark.case").read_text().splitlines())
+    assert delivered(m, 9) == [5, 13] and [header_fields(r[-1])["ack"] for r in reports(m, 9)] == [0]
+    m = model.run_case((ROOT / "tests/cases/segments_covered.case").read_text().splitlines())
+    assert delivered(m, 9) == [0] and [header_fields(r[-1])["ack"] for r in reports(m, 9)] == [0]
+
+
 def test_discarded_segment_starts_no_timer():
     lines = ["whole 5 1 1", "sync", "seg 5 2 F 0 50", "whole 5 3 1", "sync", "wait 12", "wait 12"]
     m = run(lines)
