@@ -273,7 +273,8 @@ ci-early: ci-top-inputs
 # sign-off beside the top's build and the project's checks on the final
 # netlists, then the top's sign-off. It pins every job and thread count and
 # writes the time of each step to build/closure/steps.tsv. RELEASE=1 adds the
-# release bars to both sign-off runs, and RECORD=1 renews runs/signoff.csv.
+# release bars to both sign-off runs, and RECORD=1, in a run of its own,
+# renews runs/signoff.csv.
 PROJECT_CHECKS := $(BANK)-check-final final-checks xcheck-rtl xcheck-netlist scan-shift flat-timing
 RELEASE ?= 0
 RECORD ?= 0

@@ -15,7 +15,8 @@
 # step goes to $STEPS_DIR/steps.tsv, each step's output to $STEPS_DIR/NAME.log.
 # RELEASE=1 adds the release bars to both sign-off runs. RECORD=1 makes both
 # runs renew their rows of runs/signoff.csv, for a change that moves the main
-# figures; commit the file afterwards.
+# figures; commit the file, then make the release run. Sign-off refuses to
+# record in a release run, so the two switches are never set together.
 set -u -o pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -32,9 +33,13 @@ STEPS_DIR=build/closure
 SIGNOFF_OUT=build/signoff
 PROJECT_CHECKS=${PROJECT_CHECKS:?the project checks to run}
 
+if [ "$RELEASE" = 1 ] && [ "$RECORD" = 1 ]; then
+  echo "signoff: RELEASE=1 and RECORD=1 need runs of their own" >&2
+  exit 2
+fi
 SIGNOFF_FLAGS=""
 [ "$RELEASE" = 1 ] && SIGNOFF_FLAGS="--release"
-[ "$RECORD" = 1 ] && SIGNOFF_FLAGS="$SIGNOFF_FLAGS --record"
+[ "$RECORD" = 1 ] && SIGNOFF_FLAGS="--record"
 
 mkdir -p "$STEPS_DIR"
 STEPS="$STEPS_DIR/steps.tsv"
