@@ -15,7 +15,10 @@ foreach role $macro_roles {
 set column_height [expr {$column_height + ([llength $macro_roles] - 1) * $macro_gap}]
 
 # Size the core for the routed cells and the macros
-# The height is the macro column's, so the core grows in width only.
+# The height is the macro column's, so the core grows in width only. The
+# width takes the nearest site, which keeps the routed utilization within
+# half a site of its target; rounding up always fell short of it, and by one
+# site cost the die its area limit.
 foreach lib [[ord::get_db] getLibs] {
   if {[set found [$lib findSite $site_name]] ne "NULL"} { set site $found }
 }
@@ -24,7 +27,7 @@ set site_width [microns [$site getWidth]]
 set cell_area [cell_area_with_scan $scan_twins]
 set routed_area [expr {$cell_area * $cell_growth}]
 set core_height [snap_up [expr {$column_height + 2 * $macro_halo}] $row_height]
-set core_width [snap_up [expr {($routed_area + $macro_area) / $core_utilization / $core_height}] $site_width]
+set core_width [expr {round(($routed_area + $macro_area) / $core_utilization / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.0f um2, %.0f um2 when routed, macros %.0f um2" $cell_area $routed_area $macro_area]
