@@ -351,7 +351,7 @@ Sizes and margins
 Cells and area
 ~~~~~~~~~~~~~~
 
-The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 in the spine, with at most 5,600 flops in each bank and in the spine, so that four scan chains of 1,500 hold them. The table gives the size as built, from the synthesis reports and the final netlists (R17 for the bank, R19 for the top). Final cells are the standard cells of the routed netlist, with clock tree, repair and hold buffers, and without fill and tap cells.
+The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 in the spine, with at most 5,600 flops in each bank and in the spine, so that four scan chains of 1,500 hold them. The table gives the size as built, from the synthesis reports and the final netlists (R23). Final cells are the standard cells of the routed netlist, with clock tree, repair and hold buffers, and without fill and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -363,30 +363,30 @@ The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 
      - Flops
    * - ``rlcrx_bank`` (``INTERVALS`` = 8)
      - 20,000
-     - 14,173
-     - 18,713
-     - 4,004
+     - 14,410
+     - 19,097
+     - 4,043
    * - spine
      - 17,000
-     - 27,556
-     - 69,128
-     - 5,405
+     - 30,025
+     - 75,251
+     - 5,720
    * - ``rlcrx``, eight banks and the spine
      - 177,000
-     - 140,940
-     - 218,832
-     - 37,437
+     - 145,305
+     - 228,027
+     - 38,064
 
-The whole block synthesizes to 80% of the planned 177,000 cells, and the routed block holds 24% more than the plan. The bank is 29% under its plan with ``INTERVALS`` at 8, the largest value accepted, so the bank's logic cannot grow to the planned size and the plan overstated it. The spine is 10,556 cells (62%) over its plan. Most of the excess is in ``win_scan`` (14,294 cells by unit), which compares and raises RX_Next_Highest of 32 bearers for four lanes at once and searches 512 bits for a scan. The crossbar ``seg_xbar`` (3,458) and ``csr`` (2,320) come next. The spine's flops stay under the limit, so the excess costs area and routing but no scan chain. The final spine holds 2.5 times its synthesized cells. By instance name, the repair of slew and load on the long spine wires added 26,393 buffers, hold repair 7,419, setup repair 4,547 and the clock trees 537. The design was neither padded nor cut to meet the plan. The sign-off limits hold each level's synthesized cells to twice its planned size (40,000 a bank, 34,000 in the spine).
+The whole block synthesizes to 82% of the planned 177,000 cells, and the routed block holds 29% more than the plan. The bank is 28% under its plan with ``INTERVALS`` at 8, the largest value accepted, so the bank's logic cannot grow to the planned size and the plan overstated it. The spine is 13,025 cells (77%) over its plan. Most of the excess is in ``win_scan`` (16,627 cells by unit), which compares and raises RX_Next_Highest of 32 bearers for four lanes at once and searches 512 bits for a scan. The crossbar ``seg_xbar`` (3,496) and ``csr`` (2,619) come next. The spine's 5,720 flops are 120 over the planned 5,600, but its four chains of 1,430 stay under 1,500, so the excess costs area and routing but no scan chain. The final spine holds 2.5 times its synthesized cells. By instance name, the repair of slew and load on the long spine wires added 31,149 buffers, hold repair 6,612, setup repair 4,728 and the clock trees 744. The design was neither padded nor cut to meet the plan. The sign-off limits hold each level's synthesized cells to twice its planned size (40,000 a bank, 34,000 in the spine).
 
-The bank core is sized from the synthesized cell area with scan flops (2,488 µm²), grown by 16% to 2,886 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,886 + 4,213) / 0.54 = 13,146 µm², a core of 50.652 µm by 259.74 µm, and with 1.08 µm margins a die of 52.812 µm by 261.9 µm. The routed bank lands at 54.27%.
+The bank core is sized from the synthesized cell area with scan flops (2,521 µm²), grown by 16% to 2,924 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,924 + 4,213) / 0.54 = 13,217 µm². The core is 259.74 µm high, the macro column with its keep-outs in whole rows, and 50.868 µm wide, the width taken to the nearest site. With 1.08 µm margins the die is 53.028 µm by 261.9 µm. The routed bank lands at 54.44%.
 
-Two bank columns and the spine give a width of 2 × 52.812 + 96.012 = 201.636 µm, the spine being snapped to the site width. About 2,900 nets cross the middle of the spine, where the scanner's own wiring also lies. At 70 µm the global routes overflowed there, and at 80 and 88 µm one to eleven places stayed over at the south edge of the spine's middle and beside the banks' port clusters (runs R11 to R15); at 96 µm none did. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 201.636 µm by 1,078.38 µm.
+Two bank columns and the spine give a width of 2 × 53.028 + 96.012 = 202.068 µm, the spine being snapped to the site width. About 2,900 nets cross the middle of the spine, where the scanner's own wiring also lies. At 70 µm the global routes overflowed there, and at 80 and 88 µm one to eleven places stayed over at the south edge of the spine's middle and beside the banks' port clusters (runs R11 to R15); at 96 µm none did. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 202.068 µm by 1,078.38 µm.
 
 Flops
 ~~~~~
 
-The synthesized netlist of the bank is flat, so its flops are counted by instance name.
+The synthesized netlist of the bank is flat, so its flops are counted by instance name. The spine's cells and flops are counted under each unit instance of the synthesized top (``make rlcrx-counts``). Both tables are of R23.
 
 .. list-table:: Bank flops
    :header-rows: 1
@@ -395,10 +395,10 @@ The synthesized netlist of the bank is flat, so its flops are counted by instanc
      - Flops
      - Largest part
    * - ``bank_in``
-     - 750
-     - FIFO 8 × 82
+     - 759
+     - FIFO 8 × 83
    * - ``slot_pipe``, ``interval_merge``
-     - 1,687
+     - 1,717
      - macro output registers, M1 and M2 stages, forward register, 256 hole flags
    * - ``bmp_port``
      - 231
@@ -419,7 +419,7 @@ The synthesized netlist of the bank is flat, so its flops are counted by instanc
      - 56
      -
    * - total
-     - 4,004
+     - 4,043
      -
 
 .. list-table:: Spine cells and flops
@@ -429,38 +429,38 @@ The synthesized netlist of the bank is flat, so its flops are counted by instanc
      - Cells
      - Flops
    * - ``lane_in`` (4)
-     - 1,892
-     - 760
+     - 1,839
+     - 764
    * - ``seg_xbar``
-     - 3,458
-     - 401
+     - 3,496
+     - 405
    * - ``win_scan``
-     - 14,294
-     - 2,160
+     - 16,627
+     - 2,427
    * - ``status_build``
-     - 2,089
+     - 1,735
      - 372
    * - ``dlv_arb``
-     - 1,089
-     - 148
+     - 1,090
+     - 150
    * - ``thru_pipe``
      - 1,632
      - 816
    * - ``axi_slave``
-     - 317
+     - 313
      - 94
    * - ``csr``
-     - 2,320
-     - 539
+     - 2,619
+     - 571
    * - ``mbist_seq``
-     - 628
+     - 599
      - 110
-   * - reset and mode pipeline
-     - 61
-     - 5
+   * - reset and mode pipeline, output buffers
+     - 75
+     - 11
    * - total
-     - 27,780
-     - 5,405
+     - 30,025
+     - 5,720
 
 Latency
 ~~~~~~~
