@@ -581,6 +581,8 @@ Message model
 
 ``model/murphi/rlc_messages.m`` covers the peer, the lanes, two banks, the window scanner and the STATUS builder, with every internal message as a queue that may be served at any time. A message that its receiver does not expect in its state is an error. The model checks that every SDU is delivered once and only when all its bytes arrived, that every SDU below RX_Next is delivered, that the bitmap matches the deliveries inside the window, that RX_Next ≤ RX_Highest_Status ≤ RX_Next_Highest ≤ RX_Next + window, that a STATUS PDU never acknowledges an SDU that was not delivered or reports a delivered one as missing, that scans settle with RX_Next and RX_Highest_Status on missing SDUs, and that the hole flag is right when the block is quiet. From every state a state must be reachable in which the peer has all SDUs acknowledged.
 
+The scanner applies the t-Reassembly start rule on the verdict of a placed segment, on a hole report and on an RX_Next move, and an event that meets an expiry in hand waits until the expiry ends. The restart gap read is a request to the owning bank and an answer back, and the restart is judged against RX_Next_Highest as it is when the answer arrives, so lane reports can raise it in between.
+
 The model is cut down to the following sizes.
 
 .. list-table::
@@ -648,7 +650,7 @@ It leaves out gap reads, hole flags, interval capacity, RX_Highest_Status, sever
 Results
 ~~~~~~~
 
-``make model`` gave the following on this machine with four threads. Most of each run's time goes to the check that every state can still reach the goal.
+``make model`` gave the following on this machine with two threads. Most of each run's time goes to the check that every state can still reach the goal.
 
 .. list-table::
    :header-rows: 1
@@ -659,19 +661,19 @@ Results
      - Time
      - Result
    * - ``rlc_messages``
-     - 7,352,326
-     - 35,183,588
-     - 206 s
+     - 13,809,740
+     - 69,499,771
+     - 331 s
      - no error
    * - ``rlc_messages`` with one re-establishment (2 SDUs)
-     - 853,507
-     - 3,883,423
-     - 26 s
+     - 1,583,128
+     - 7,582,576
+     - 36 s
      - no error
    * - ``bank_pipeline``
      - 3,381,627
      - 13,131,294
-     - 143 s
+     - 99 s
      - no error
 
 Findings
@@ -690,13 +692,13 @@ Each counterexample below changed a rule of this specification and is a case for
      - A scan sees SN RX_Next completed before its completion report arrives and moves RX_Next. The report then matches neither RX_Next nor RX_Highest_Status, so RX_Highest_Status stays below RX_Next (917 states).
      - An SN below RX_Next reads as received, and RX_Highest_Status is raised to RX_Next.
    * - ``RULE_LANE_WINDOW``
-     - With RX_Next = 2 a late first segment of SN 0 raises RX_Next_Highest to 1, outside the window (5,688 states).
+     - With RX_Next = 2 a late first segment of SN 0 raises RX_Next_Highest to 1, outside the window (5,673 states).
      - A lane report outside the window changes no state.
    * - ``RULE_RESCAN_BOTH``
-     - RX_Next = 0 and RX_Highest_Status = 1. SN 1 completes during an expiry scan, the pending flag repeats only the RX_Next scan, and RX_Highest_Status stays on a delivered SDU (51,876 states).
+     - RX_Next = 0 and RX_Highest_Status = 1. SN 1 completes during an expiry scan, the pending flag repeats only the RX_Next scan, and RX_Highest_Status stays on a delivered SDU (177,746 states).
      - A completion queues the RX_Highest_Status scan also while a scan of the bearer runs, and a pending flag repeats the scan that ran.
    * - ``RULE_DRAIN``
-     - A re-establishment sweeps while a block read is in flight. The stale result moves the new RX_Next past an SDU that was never delivered (7,537 states).
+     - A re-establishment sweeps while a block read is in flight. The stale result moves the new RX_Next past an SDU that was never delivered (7,567 states).
      - The sweep waits until the pipeline is drained.
    * - ``RULE_FORWARD``
      - Two segments of one SN back to back in a bank. The second reads the slot before the first writes it, completes the SDU a second time and delivers it twice (1,175,760 states).

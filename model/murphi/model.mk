@@ -3,7 +3,8 @@
 MODEL_DIR := model/murphi
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 300
+# The message model took 331 s on two threads, so each run gets 900 s
+MODEL_TIMEOUT ?= 900
 
 # Rule switched off for a negative run, for example MODEL_OFF=RULE_PENDING
 MODEL_OFF ?=

@@ -97,6 +97,8 @@ var
   cmp_q: array [bank_t] of sn_msg_t;
   rxn_q: array [bank_t] of sn_msg_t;
   brsp_q: array [bank_t] of brsp_t;
+  gap_q: sn_msg_t;
+  gap_rsp_q: brsp_t;
 
   -- window scanner
   rx_next: sn_t;
@@ -106,6 +108,7 @@ var
   timer: boolean;
   hole_rx_next: boolean;
   hole_wait: boolean;
+  start_wait: boolean;
   scan: scan_t;
   goal: goal_t;
   scan_from: sn_t;
@@ -155,13 +158,21 @@ begin
   return s.valid & s.last & !s.first;
 end;
 
--- t-Reassembly start and stop on a placement
+function expiry_in_hand(): boolean;
+begin
+  return req_expiry | scan_expiry | gap_q.valid | gap_rsp_q.valid;
+end;
+
+-- t-Reassembly stop and start rules
 procedure evaluate_timer();
 var up: dist_t;
 begin
-  if hole_wait | req_expiry | scan_expiry then
+  -- Keep the event until the hole flag is known and no expiry is in hand.
+  if hole_wait | expiry_in_hand() then
+    start_wait := true;
     return;
   end;
+  start_wait := false;
   up := dist(rx_next, rx_next_highest);
   if timer then
     if trigger = rx_next
@@ -244,24 +255,32 @@ begin
   end;
 end;
 
--- RX_Highest_Status found after an expiry
-procedure after_expiry();
+-- t-Reassembly restart against the current RX_Next_Highest
+procedure restart_timer(hole: boolean);
 var up: dist_t;
-var hole: boolean;
 begin
-  scan_expiry := false;
-  undefine expiry_from;
   up := dist(rx_highest_status, rx_next_highest);
-  if rx_highest_status = rx_next & !hole_wait then
-    hole := hole_rx_next;
-  else
-    hole := true;
-  end;
-  if up > 1 | (up = 1 & hole) then
+  if !timer & (up > 1 | (up = 1 & hole)) then
     timer := true;
     trigger := rx_next_highest;
   end;
-  evaluate_timer();
+  if start_wait then
+    evaluate_timer();
+  end;
+end;
+
+-- RX_Highest_Status found after an expiry
+procedure after_expiry();
+begin
+  scan_expiry := false;
+  undefine expiry_from;
+  if dist(rx_highest_status, rx_next_highest) = 1
+     & (rx_highest_status != rx_next | hole_wait) then
+    gap_q.valid := true;
+    gap_q.sn := rx_highest_status;
+  else
+    restart_timer(hole_rx_next);
+  end;
 end;
 
 -- re-establishment sweep of tables and bearer state
@@ -283,6 +302,7 @@ begin
   timer := false;
   hole_rx_next := false;
   hole_wait := false;
+  start_wait := false;
 end;
 
 procedure clear_peer();
@@ -301,7 +321,8 @@ begin
     & forall b: bank_t do
         !bank_q[b].valid & !cmp_q[b].valid & !rxn_q[b].valid
         & !brsp_q[b].valid
-      end;
+      end
+    & !gap_q.valid & !gap_rsp_q.valid;
 end;
 
 -- peer and lanes
@@ -332,7 +353,6 @@ ruleset a: abs_t do
         if dist(rx_next, sn) >= dist(rx_next, rx_next_highest) then
           rx_next_highest := (sn + 1) % SNS;
         end;
-        evaluate_timer();
       end;
     end;
   end;
@@ -378,20 +398,27 @@ ruleset b: bank_t do
   ==>
   var sn: sn_t;
   var done: boolean;
+  var placed: boolean;
   begin
     sn := bank_q[b].sn;
     done := false;
+    placed := false;
     if !in_window(mirror[b], sn) | bitmap[sn] then
       -- outside the window or duplicate
     elsif bank_q[b].kind = WHOLE then
       done := true;
+      placed := true;
       if slot[b].valid & slot[b].sn = sn then
         undefine slot[b];
         slot[b].valid := false;
       end;
     elsif slot[b].valid & slot[b].sn != sn then
       -- slot conflict
+    elsif slot[b].valid & ((bank_q[b].kind = FIRST & slot[b].first)
+                           | (bank_q[b].kind = LAST & slot[b].last)) then
+      -- bytes held, no new last mark
     else
+      placed := true;
       if !slot[b].valid then
         slot[b].valid := true;
         slot[b].sn := sn;
@@ -423,6 +450,11 @@ ruleset b: bank_t do
       bitmap[sn] := true;
       cmp_q[b].valid := true;
       cmp_q[b].sn := sn;
+    end;
+
+    -- start rule on the verdict
+    if placed then
+      evaluate_timer();
     end;
     undefine bank_q[b];
     bank_q[b].valid := false;
@@ -462,6 +494,16 @@ ruleset b: bank_t do
     end;
     undefine cmp_q[b];
     cmp_q[b].valid := false;
+  end;
+
+  rule "bank answers a restart gap read"
+    gap_q.valid & gap_q.sn % BANKS = b
+  ==>
+  begin
+    gap_rsp_q.valid := true;
+    gap_rsp_q.bit := slot[b].valid & slot[b].sn = gap_q.sn & hole_of(slot[b]);
+    undefine gap_q;
+    gap_q.valid := false;
   end;
 
   rule "stray block response"
@@ -601,8 +643,19 @@ begin
   end;
 end;
 
+rule "scanner takes the restart answer"
+  gap_rsp_q.valid
+==>
+var hole: boolean;
+begin
+  hole := gap_rsp_q.bit;
+  undefine gap_rsp_q;
+  gap_rsp_q.valid := false;
+  restart_timer(hole);
+end;
+
 rule "t-Reassembly expires"
-  timer & !req_expiry & !scan_expiry & scan = SCAN_IDLE
+  timer & !expiry_in_hand() & scan = SCAN_IDLE
 ==>
 begin
   timer := false;
@@ -715,6 +768,10 @@ begin
     brsp_q[b].valid := false;
     clear_sent[b] := false;
   end;
+  undefine gap_q;
+  gap_q.valid := false;
+  undefine gap_rsp_q;
+  gap_rsp_q.valid := false;
   walk_nacked := false;
   undefine walk_nack;
   sweep();
