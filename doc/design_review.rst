@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by engineers who had no part in it and who worked concrete cases through it. The first review gave DR-1 to DR-13, the second review SR-1 to SR-5. Findings of the two Murphi models that changed the specification are listed as MC rows. Every fix below is in the specification, and every row names the testbench run (``test=NAME``) or model run (``make model``) that covers it. In run R20, the release run, sign-off ran every testbench run named here on the RTL and on the final netlists of both levels, and all passed; ``make model`` passed all three models.
+The plan was reviewed twice before design work, each time by engineers who had no part in it and who worked concrete cases through it. The first review gave DR-1 to DR-13, the second review SR-1 to SR-5. Findings of the two Murphi models that changed the specification are listed as MC rows. Every fix below is in the specification, and every row names the testbench run (``test=NAME``) or model run (``make model``) that covers it. In run R23, the release run, sign-off ran every testbench run named here on the RTL and on the final netlists of both levels, and all passed; ``make model`` passed all three models.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ The plan was reviewed twice before design work, each time by engineers who had n
      - Registering every bank signal on both sides put about 6,700 flops in the spine, over the 6,000 that four chains of 1,500 hold.
      - high
      - Bank signals are registered inside the bank only, with one cycle of spine wire, and the spine is budgeted unit by unit at 5,600 flops.
-     - flop count of the first synthesis, scan stitching report
+     - flop count of the first synthesis, scan stitching report. The spine holds 5,720 flops (R23), over its budget, in four chains of 1,430 (``make final-checks``).
    * - DR-10
      - With three segments an SDU on four distinct banks a cycle, banks complete in clusters and the last delivery waits two cycles for its bank and two for a PDCP port, which gave 15 cycles.
      - high

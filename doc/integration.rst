@@ -3,7 +3,7 @@ Chip integration
 
 Quilcene-RLCRX is the RLC acknowledged-mode receive reassembly engine of a 5G NR handset modem. You take it as one hard block, ``rlcrx``, built in ASAP7 for 850 MHz (1.176 ns) at SS, 0.63 V and 100 C. Eight hardened reassembly banks (``rlcrx_bank``) stand in four rows on either side of a north-south spine. The spine holds the MAC lanes, the segment crossbar, the window scanner with its two register files, the STATUS builder, the delivery arbiter, the register block, the MBIST sequencer and the three stages of a through bus that belongs to another block. Segment descriptors enter at the south edge, deliveries and STATUS PDUs leave at the north edge, and the register and test ports come in from the west.
 
-Both levels are signed off. Release 1.0 comes from run R20, one ``make signoff`` with the release bars from a clean checkout, in which both levels passed sign-off and every project check passed. Its layouts are those of R17 (bank) and R19 (top), so figures below that name R17 or R19 hold for release 1.0 too. Runs are named as in the project's table of runs. The protocol is described in the specification, and the ports, formats and registers in the Interface document. This guide covers what you need to place, supply, clock, constrain and test the block.
+Both levels are signed off with the release bars at the commit of run R23, in which both passed sign-off and every project check passed. Release 1.0 (tag ``v1.0``) is of earlier RTL, and the figures below are those of R23. Runs are named as in the project's table of runs. The protocol is described in the specification, and the ports, formats and registers in the Interface document. This guide covers what you need to place, supply, clock, constrain and test the block.
 
 Outline
 -------
@@ -16,30 +16,30 @@ Outline
      - Value
      - Run
    * - Die
-     - 201.636 µm by 1,078.38 µm (217,440 µm²)
-     - R19
+     - 202.068 µm by 1,078.38 µm (217,906 µm²)
+     - R23
    * - Spine
-     - 96.012 µm wide, from x = 52.812 µm to x = 148.824 µm
-     - R19
+     - 96.012 µm wide, from x = 53.028 µm to x = 149.040 µm
+     - R23
    * - Banks
-     - 52.812 µm by 261.9 µm, in rows at a pitch of 272.16 µm with channels of 10.26 µm
-     - R19
+     - 53.028 µm by 261.9 µm, in rows at a pitch of 272.16 µm with channels of 10.26 µm
+     - R23
    * - Cells
-     - 69,128 in the top with buffers, clock tree and taps, and 18,713 in each bank
-     - R19, R17
+     - 75,251 in the top with buffers and clock tree, and 19,097 in each bank
+     - R23
    * - Signal routing
      - M2 to M7 in the top, M1 to M5 inside the banks
-     - R19
+     - R23
    * - Supply mesh
      - M8 and M9 over the whole die
-     - R19
+     - R23
 
 Bank b sits in row b/2, counted from the south. Even banks are on the west side and placed R0. Odd banks are on the east side and placed MY, which turns both banks of a row toward the spine. The two register files stand in the middle of the spine, one on each side of the channel between rows 1 and 2.
 
 Pins
 ----
 
-Each interface enters the spine at the end where its data flows. The south and north pins lie on M5 and M7, and the west pins on M4 and M6. The east edge has no pins. The positions below are those of the R19 layout, and the pin shapes are in the block's LEF.
+Each interface enters the spine at the end where its data flows. The south and north pins lie on M5 and M7, and the west pins on M4 and M6. The east edge has no pins. The positions below are those of the R23 layout, and the pin shapes are in the block's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -50,11 +50,11 @@ Each interface enters the spine at the end where its data flows. The south and n
      - Layers
      - Ports
    * - South
-     - x = 66.4 µm to 133.9 µm (664 pins)
+     - x = 69.6 µm to 133.8 µm (664 pins)
      - M5, M7
      - ``mac_valid[3:0]``, ``mac_ready[3:0]``, ``mac_desc[383:0]``, ``thru_in[271:0]``
    * - North
-     - x = 69.3 µm to 136.5 µm (487 pins)
+     - x = 57.9 µm to 136.3 µm (487 pins)
      - M5, M7
      - ``pdcp_valid[1:0]``, ``pdcp_ready[1:0]``, ``pdcp_desc[127:0]``, ``ul_valid``, ``ul_ready``, ``ul_last``, ``ul_data[63:0]``, ``ul_budget[15:0]``, ``thru_out[271:0]``
    * - West
@@ -62,14 +62,14 @@ Each interface enters the spine at the end where its data flows. The south and n
      - M4, M6
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in[35:0]``, ``scan_out[35:0]`` and the 106 AXI4-Lite pins (``s_axi_*``)
 
-All outputs come from flops except ``scan_out``. Each signal port drives or is driven by one buffer inside the block, except ``clk``, which is the root of its clock tree, and ``mbist_mode``, which feeds one register directly (R17). The nine bits ``ul_data[63:55]`` are tied to 0, because a STATUS PDU beat is 55 bits wide. The bit fields of the descriptors and of the STATUS stream are given in the Interface document (Formats).
+All outputs come from flops except ``scan_out``. Each signal port drives or is driven by one buffer inside the block, except ``clk``, which is the root of its clock tree, and ``mbist_mode``, which feeds one register directly (R23). The nine bits ``ul_data[63:55]`` are tied to 0, because a STATUS PDU beat is 55 bits wide. The bit fields of the descriptors and of the STATUS stream are given in the Interface document (Formats).
 
 Supplies and bumps
 ------------------
 
 The block has one supply pair, VDD and VSS, in one voltage domain. Its supply pins are the M9 straps of the mesh, 1.6 µm wide, one of each net every 10 µm and VSS 5 µm from VDD, over the full height of the die. The mesh reaches the banks' M5 straps through stacked vias.
 
-Power enters at flip-chip bumps on M9. The bumps are 16 µm wide and take alternate points of a 25 µm lattice centred on the die, VDD where both indexes are even and VSS where both are odd. Each rail therefore has a bump at a pitch of 50 µm, which gives 88 VDD and 84 VSS bumps on this die (R19).
+Power enters at flip-chip bumps on M9. The bumps are 16 µm wide and take alternate points of a 25 µm lattice centred on the die, VDD where both indexes are even and VSS where both are odd. Each rail therefore has a bump at a pitch of 50 µm, which gives 88 VDD and 84 VSS bumps on this die (R23).
 
 .. list-table::
    :header-rows: 1
@@ -79,14 +79,14 @@ Power enters at flip-chip bumps on M9. The bumps are 16 µm wide and take altern
      - Bump centres (µm)
    * - VDD
      - 88, in 4 columns and 22 rows
-     - x = 13.28 + 50i, y = 14.16 + 50j
+     - x = 13.52 + 50i, y = 14.16 + 50j
    * - VSS
      - 84, in 4 columns and 21 rows
-     - x = 38.28 + 50i, y = 39.16 + 50j
+     - x = 38.52 + 50i, y = 39.16 + 50j
 
 The IR analysis feeds each bump at three points on its M9 strap and takes these points as ideal supplies. The figures below hold for this bump plan, and any drop in the package or in the chip's bump network comes on top of them.
 
-The static IR limit is 3% of 0.63 V (18.9 mV). It is split into 1.0% (6.3 mV) inside a bank and 2.0% (12.6 mV) at the top, because the two drops add. The analysis draws 245.4 mW from the sustained workload (R19, see Power). Note that sign-off states each drop as a share of 0.7 V. The worst point at the top, 12.4 mV, reads 1.78% there and is 1.98% of 0.63 V, inside the top's 12.6 mV.
+The static IR limit is 3% of 0.63 V (18.9 mV). It is split into 1.0% (6.3 mV) inside a bank and 2.0% (12.6 mV) at the top, because the two drops add. The analysis draws 249.1 mW from the sustained workload (R23, see Power). Note that sign-off states each drop as a share of 0.7 V. The worst point at the top, 12.4 mV, reads 1.77% there and is 1.96% of 0.63 V, inside the top's 12.6 mV.
 
 .. list-table::
    :header-rows: 1
@@ -96,25 +96,25 @@ The static IR limit is 3% of 0.63 V (18.9 mV). It is split into 1.0% (6.3 mV) in
      - VSS
      - Run
    * - Register file ``u_rf1``, worst of the top
-     - 1.715% (12.0 mV)
-     - 1.778% (12.4 mV)
-     - R19
+     - 1.706% (11.9 mV)
+     - 1.768% (12.4 mV)
+     - R23
    * - Register file ``u_rf0``
-     - 1.645%
-     - 1.685%
-     - R19
+     - 1.654%
+     - 1.691%
+     - R23
    * - Bank supply pins
-     - 0.38% to 0.51%
-     - 0.40% to 0.51%
-     - R19
+     - 0.38% to 0.52%
+     - 0.40% to 0.52%
+     - R23
    * - Spine cells, worst
-     - 1.56%
-     - 1.22%
-     - R19
-   * - Inside a bank, worst (tag macro)
-     - 0.089% (0.62 mV)
+     - 1.48%
+     - 1.36%
+     - R23
+   * - Inside a bank, worst (leaf clock buffers)
+     - 0.090% (0.63 mV)
      - 0.094% (0.66 mV)
-     - R17
+     - R23
 
 The top's figures at the banks rest on how the bank's abstract gives its supply pins. The analysis draws the current of an instance at the middle of each rectangle of its supply pins. The abstract writes each 260 µm M5 strap of the bank as abutting 5 µm segments, and the current is then drawn along the strap, as the bank's rails draw it. With one rectangle a strap, the bank pins read 3.3% to 5.8% (R18), because each bank's 38 mA was drawn at the middle of its straps. If you run an IR analysis that takes the banks from their abstract, it must read the segmented pins to reproduce the figures above.
 
@@ -149,20 +149,20 @@ Inside the block, the ``axi_clk`` tree is delayed at its root until its register
      - FF
      - Run
    * - ``clk``, registers of the top
-     - 656.8 ps
-     - 474.1 ps
-     - 370.4 ps
-     - R19
+     - 652.1 ps
+     - 475.7 ps
+     - 372.9 ps
+     - R23
    * - ``axi_clk``, registers of the top
-     - 636.0 ps
-     - 442.2 ps
-     - 331.4 ps
-     - R19
+     - 644.4 ps
+     - 448.0 ps
+     - 335.6 ps
+     - R23
    * - bank, from its clock pin to its registers
-     - 264.8 ps
-     - 187.4 ps
-     - 144.1 ps
-     - R17
+     - 266.8 ps
+     - 190.1 ps
+     - 146.8 ps
+     - R23
 
 .. list-table::
    :header-rows: 1
@@ -171,22 +171,22 @@ Inside the block, the ``axi_clk`` tree is delayed at its root until its register
      - Value
      - Run
    * - Skew of the top's trees
-     - 56.0 ps
-     - R19
+     - 75.8 ps
+     - R23
    * - Port registers of ``clk``, farthest from the mean arrival (SS)
-     - 19.7 ps, against at most 58.8 ps
-     - R19
+     - 16.0 ps, against at most 58.8 ps
+     - R23
    * - Port registers of ``axi_clk``, farthest from the mean arrival (SS)
-     - 0.8 ps, against at most 117.6 ps
-     - R19
+     - 1.8 ps, against at most 117.6 ps
+     - R23
    * - Clock slew at the registers, worst (TT)
-     - 21.2 ps, against at most 60 ps
-     - R19
+     - 23.1 ps, against at most 60 ps
+     - R23
    * - Skew of the bank's tree
-     - 17.8 ps
-     - R17
+     - 14.7 ps
+     - R23
 
-Your clock tree must balance two things. First, the rising edges of ``clk`` and ``axi_clk`` must arrive aligned at the block's two ports, which means that the divider's delay must be balanced in the chip's tree. Any skew between the ports comes out of the paths between the domains. The worst path of the flat timing of R19 is one of them (AXI slave to register block, +7.4 ps at SS), and sign-off gives +30.6 ps of setup slack overall. Second, the port budgets count from the mean clock arrival at the block's registers, not from the clock port. The registers of your logic that drive or capture the block's ports must therefore be clocked at the block's insertion delay (656.8 ps at SS for ``clk`` and 636.0 ps for ``axi_clk``), or you must allow for the difference in those paths.
+Your clock tree must balance two things. First, the rising edges of ``clk`` and ``axi_clk`` must arrive aligned at the block's two ports, which means that the divider's delay must be balanced in the chip's tree. Any skew between the ports comes out of the paths between the domains. The worst path of the flat timing of R23 is not one of them (inside the window scanner, +36.9 ps at SS), and sign-off gives +18.6 ps of setup slack overall. Second, the port budgets count from the mean clock arrival at the block's registers, not from the clock port. The registers of your logic that drive or capture the block's ports must therefore be clocked at the block's insertion delay (652.1 ps at SS for ``clk`` and 644.4 ps for ``axi_clk``), or you must allow for the difference in those paths.
 
 Resets
 ------
@@ -215,7 +215,7 @@ Neither reset acts on the through bus (see Through bus). An AXI request is accep
 Port budgets
 ------------
 
-The constraints give each interface an outside delay, which is the part of the cycle that your logic and wiring may take. Each delay is counted from the mean clock arrival at the block's registers of the named clock, and the minimum delays are 0 ps on both sides. The SDCs take that arrival from the sign-off command's helper, which they source. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs with a load of 5 fF. The same budgets stand under ``[[timing.port]]`` in the top's sign-off configuration (``signoff/rlcrx.toml``), and sign-off's sdc check passed on them in R19.
+The constraints give each interface an outside delay, which is the part of the cycle that your logic and wiring may take. Each delay is counted from the mean clock arrival at the block's registers of the named clock, and the minimum delays are 0 ps on both sides. The SDCs take that arrival from the sign-off command's helper, which they source. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs with a load of 5 fF. The same budgets stand under ``[[timing.port]]`` in the top's sign-off configuration (``signoff/rlcrx.toml``), and sign-off's sdc check passed on them in R23.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,7 @@ Scan is full. Clock gates take ``test_mode`` on their test enable, and the mode 
      - 1
      - 0
 
-The block has 36 chains. Chains 4b to 4b+3 belong to bank b, and chains 32 to 35 to the spine. The table gives the chains of the R19 layout.
+The block has 36 chains. Chains 4b to 4b+3 belong to bank b, and chains 32 to 35 to the spine. The table gives the chains of the R23 layout.
 
 .. list-table::
    :header-rows: 1
@@ -316,19 +316,19 @@ The block has 36 chains. Chains 4b to 4b+3 belong to bank b, and chains 32 to 35
      - Flops a chain
      - Note
    * - 0 to 31
-     - 1,001
+     - 1,011, or 1,010 in chain 4b+3
      - four a bank
    * - 32
-     - 1,352
+     - 1,430
      -
    * - 33, 34
-     - 1,352
+     - 1,430
      - one lockup latch each
    * - 35
-     - 1,349
+     - 1,430
      - one lockup latch
 
-A spine chain passes from ``clk`` flops to ``axi_clk`` flops behind a lockup latch, since both ports carry one 100 MHz clock in shift. Because the ASAP7 scan flop has only a QN output, a chain inverts at each flop, and your patterns must expect it. All 36 chains were shifted end to end on the final netlists of both levels (R19). The chain map lists the flops of each chain in order.
+A spine chain passes from ``clk`` flops to ``axi_clk`` flops behind a lockup latch, since both ports carry one 100 MHz clock in shift. Because the ASAP7 scan flop has only a QN output, a chain inverts at each flop, and your patterns must expect it. All 36 chains were shifted end to end on the final netlists of both levels (R23). The chain map lists the flops of each chain in order.
 
 MBIST
 -----
@@ -368,7 +368,7 @@ Each bank has a March C- controller for its four SRAMs, and the spine's sequence
 
 For bank b, macro 4b is the tag, 4b+1 the low intervals, 4b+2 the high intervals and 4b+3 the bitmap. Macros 32 and 33 are the register files ``u_rf0`` and ``u_rf1``. A macro with a single stuck bit reports that bit's word, because March C- first reads the opposite value there (element 1 for a bit stuck at 1, element 2 for a bit stuck at 0). For example, with bit 97 of word 201 of bank 5's high intervals stuck at 1, MBIST_RESULT[22] reads 0x8000_00C9, STATUS bit 5 is 0 and the other 33 results read 0.
 
-A run ends in under 3,000 cycles. It took 2,575 cycles in the testbench and on the final netlist (R16). If a controller has not reported 2,990 cycles after the start, the sequencer ends the run and marks that controller's macros as failed. A start written while ``mbist_mode`` is 0 or while a run is in progress is ignored. If ``mbist_mode`` falls during a run, the run is abandoned and STATUS bit 4 stays 0. The register block answers an AXI request in its second ``clk`` cycle. The full register map is in the Interface document (Registers).
+A run ends in under 3,000 cycles. It took 2,575 cycles in the testbench and on the final netlist (R23). If a controller has not reported 2,990 cycles after the start, the sequencer ends the run and marks that controller's macros as failed. A start written while ``mbist_mode`` is 0 or while a run is in progress is ignored. If ``mbist_mode`` falls during a run, the run is abandoned and STATUS bit 4 stays 0. The register block answers an AXI request in its second ``clk`` cycle. The full register map is in the Interface document (Registers).
 
 Power
 -----
@@ -381,26 +381,26 @@ Power was measured on the sustained workload of the testbench, in which four MAC
    * - Part
      - Power
      - Run
-   * - Eight banks, 26.53 mW each
-     - 212.2 mW
-     - R17
+   * - Eight banks, 26.67 mW each
+     - 213.4 mW
+     - R23
    * - Two register files
      - 11.4 mW
-     - R19
+     - R23
    * - Spine logic
-     - 14.2 mW
-     - R19
+     - 16.1 mW
+     - R23
    * - Spine flops
-     - 4.4 mW
-     - R19
+     - 4.7 mW
+     - R23
    * - Clock tree of the top
-     - 3.2 mW
-     - R19
+     - 3.5 mW
+     - R23
    * - Total
-     - 245.4 mW
-     - R19
+     - 249.1 mW
+     - R23
 
-The activity comes from a run without cell delays, and glitch power is left out. The SRAM and register-file power is only what their views and the specification state, which makes the macro share an estimate. Within a bank, the macros draw 20.7 mW of the 26.53 mW (R17).
+The activity comes from a run without cell delays, and glitch power is left out. The SRAM and register-file power is only what their views and the specification state, which makes the macro share an estimate. Within a bank, the macros draw 20.7 mW of the 26.67 mW (R23).
 
 Timing at sign-off
 ------------------
@@ -415,29 +415,29 @@ The block is signed off in three modes (``func``, ``mbist``, ``shift``) at SS, T
      - Hold
      - Run
    * - Top, func and mbist
-     - +30.6 ps (SS)
+     - +18.6 ps (SS)
      - +11.6 ps (FF)
-     - R19
+     - R23
    * - Top, shift
-     - +4,691.0 ps (SS)
-     - +11.0 ps (FF)
-     - R19
+     - +4,668.7 ps (SS)
+     - +11.6 ps (FF)
+     - R23
    * - Bank
-     - +29.5 ps (SS)
-     - +6.5 ps (FF)
-     - R17
+     - +18.7 ps (SS)
+     - +9.6 ps (FF)
+     - R23
    * - Flat timing of both levels, func and mbist
-     - +7.4 ps (SS)
-     - +7.5 ps (FF)
-     - R19
+     - +36.9 ps (SS)
+     - +5.1 ps (FF)
+     - R23
    * - Flat timing of both levels, shift
-     - +4,709.6 ps (SS)
-     - +4.0 ps (SS)
-     - R19
+     - +4,693.9 ps (SS)
+     - +5.8 ps (FF)
+     - R23
    * - Bank budgets in all eight placements, least margin
-     - +28.8 ps (bank 0 output setup, SS)
+     - +18.3 ps (bank 1 output setup, SS)
      -
-     - R19
+     - R23
 
 Sign-off times the banks by their timing views. The flat timing links the final netlists of both levels with their parasitics and times each mode at SS and FF.
 
@@ -457,9 +457,9 @@ Hand-off views
 Known limits
 ------------
 
-* The SRAM and register-file views are typical only and carry a 10% derate. Figures on macro paths are therefore estimates. In the flat timing of R20, every one of the 34 macros keeps at least 60 ps: the banks' SRAM paths have +106.2 ps in and +338.1 ps out, and the register files +66.0 ps in and +443.8 ps out.
-* Some margins are thin. Flat timing gives +7.4 ps in ``func`` and ``mbist`` at SS, on a path from the AXI slave to the register block in the middle of the spine, and shift hold is +4.0 ps at SS (R20). Their causes are known, and a later release is expected to raise them (R21).
+* The SRAM and register-file views are typical only and carry a 10% derate. Figures on macro paths are therefore estimates. In the flat timing of R23, every one of the 34 macros keeps at least 60 ps: the banks' SRAM paths have +117.9 ps in and +372.9 ps out, and the register files +68.6 ps in and +400.8 ps out.
+* Some margins are thin. Sign-off gives +18.6 ps of setup slack in ``func`` and ``mbist`` at SS, on a path from the segment crossbar into bank 6, and flat timing gives +5.1 ps of hold at FF, from ``mac_desc`` into a lane (R23).
 * The IR figures at the banks depend on the segmented supply pins of the bank's abstract (see Supplies and bumps). The analysis is static, with ideal supplies at the bumps, and no dynamic drop was measured.
-* The spine has 27,556 cells against the planned 17,000, inside the limit of 34,000. The four-lane RX_Next_Highest tracking and the 512-bit search of the window scanner are the largest parts.
+* The spine has 30,025 cells against the planned 17,000, inside the limit of 34,000. The four-lane RX_Next_Highest tracking and the 512-bit search of the window scanner are the largest parts.
 * Two mutants of the bank survive, each explained in R12. One is equivalent, and the other, in the interval merge, changes only shifts that sorted intervals never take.
-* Sign-off's DRC deck ran on 454 of the die's 2,268 windows of the top (R19). Its LVS traces the metal and vias of the GDS to the cells' pins without extracting devices, takes the register files as their LEF pins and traces the banks to their pins. The kit has no antenna rules, and one set of RC rules serves the slow and the fast corner.
+* Sign-off's DRC deck ran on 454 of the die's 2,268 windows of the top (R23). Its LVS traces the metal and vias of the GDS to the cells' pins without extracting devices, takes the register files as their LEF pins and traces the banks to their pins. The kit has no antenna rules, and one set of RC rules serves the slow and the fast corner.

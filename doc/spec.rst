@@ -5,7 +5,7 @@ Quilcene-RLCRX is the RLC acknowledged-mode receive reassembly engine of a 5G NR
 
 The block has two levels. The partition ``rlcrx_bank`` is hardened once and placed eight times, and the top ``rlcrx`` holds the spine logic, the eight banks and a pass-through bus of another block. Ports, registers and the outcome of colliding requests are specified in the interface document.
 
-The RTL is frozen at commit 2dd85d7. A later change to it needs a reason from a report, a review or a failing test, given in its commit message.
+The RTL is frozen at commit e885a25. A later change to it needs a reason from a report, a review or a failing test, given in its commit message.
 
 Protocol
 --------

@@ -263,3 +263,14 @@ before the clock tree.
      - top deck 0 (sign-off drc passed)
      - top 68,160, SLVT 4.36%; bank SIGNOFF PASS; every project check passed; least bank budget margin +21.3
      - ``r22_margins_merge.rst``
+   * - R23
+     - fa156e0 (record run at 02f101c)
+     - rlcrx_bank, rlcrx
+     - the RTL repairs of e885a25: ``make signoff RECORD=1`` then ``make signoff RELEASE=1``, each from a fresh clone; both levels SIGNOFF PASS in both runs
+     - +18.6 (top), +18.7 (bank); +36.9 (flat, mbist)
+     - 0
+     - +11.6 (top), +9.6 (bank); +5.1 (flat, FF)
+     - 0
+     - top deck 0 (sign-off drc passed)
+     - top 75,251, SLVT 19.11%; bank 19,097; every project check passed; least bank budget margin +18.3
+     - ``r23_rtl_repairs.rst``

@@ -11,80 +11,83 @@ spine in the top (`rlcrx`), with 34 SRAMs, MBIST and full scan.
 
 <img src="doc/images/rlcrx_layout.png" alt="Routed top: eight banks in four rows beside the spine, M6 to M9 and supplies hidden" width="160">
 
-**Status: release 1.0, signed off at both levels.** One `make signoff
-RELEASE=1` from a fresh clone with an empty `build/`, at commit 4257d10
-(R20), rebuilt both levels to GDS and gave SIGNOFF PASS on `rlcrx_bank`
-and on `rlcrx` with the release bars, and every project check passed, in
-4 h 03 min (14,558 s) on 15 cores. The rebuilt layouts are those of R17 (bank) and
-R19 (top), byte for byte. Release 1.0 is tagged `v1.0`; commits after
-4257d10 up to the tag change only documents. Every figure below comes
-from R20 unless its row names another run. `runs/` has the records and
-`doc/release_1.0.rst` the release note.
+**Status: both levels signed off at commit fa156e0 (R23).** The RTL
+repairs of the re-establishment drain, the STATUS budget cut, polls,
+t-Reassembly restarts, window ends, short resets and CNT_DELIVERED, each
+with a testbench case, and the MBIST fault cases on every macro kind were
+laid out again at both levels. One `make signoff RECORD=1` from a fresh
+clone renewed the record of both levels (both SIGNOFF PASS), and one
+`make signoff RELEASE=1` from another fresh clone at fa156e0 rebuilt
+both levels to GDS, gave SIGNOFF PASS on `rlcrx_bank` and on `rlcrx` with
+the release bars, and passed every project check, in 1 h 49 min (6,549 s) on 15
+cores, with layouts byte for byte those of the record run. Commits after
+fa156e0 change only documents and pictures. Every figure below comes from R23. Release 1.0 (tag `v1.0`, run
+R20) holds the RTL before the repairs. `runs/` has the records.
 
 Targets
 -------
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.176 ns | bank: setup +29.5 ps at SS, hold +6.5 ps at FF in func, mbist and shift; top: setup +30.6 ps at SS, hold +11.0 ps at FF over func, mbist and shift (sign-off's slack check) | R20 |
-| flat timing across both levels, every mode, all eight banks, extracted parasitics | no negative slack | setup +7.4 ps (func and mbist, SS); hold +7.5 ps (func and mbist, FF), +4.0 ps (shift, SS); the 55 drivers without parasitics are full-adder carry outputs with no net or no load; all 3,816 bank-boundary nets annotated on both sides | R20 |
-| bank budgets in all eight placements | hold | every port of every bank in func, mbist and shift at both corners; worst +28.8 ps (bank 0 output setup, SS) | R20 |
-| uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes on both levels | R20 |
-| port budgets (MAC 590, PDCP 530, uplink 470, through bus 650, AXI 940 ps) | as the limits state | in the top's SDCs, with the scan ports at a quarter period in func and mbist; sign-off's slack and sdc checks pass on the top | R20 |
-| setup slack on macro paths, func, SS | at least 60 ps | all 34 macros in flat timing: bank SRAMs +106.2 ps in, +338.1 ps out; register files +66.0 ps in (`u_rf0`), +443.8 ps out; estimates, since the macro views are typical only | R20 |
-| SLVT share | at most 32% of cells | bank 0.41%, top 12.14%, whole block 4.11% of standard cells | R20 |
-| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.094% (sign-off's worst rail); top 1.72% on VDD and 1.78% on VSS, both at the register file `u_rf1`, as sign-off states them against 0.7 V (12.4 mV, 1.98% of 0.63 V); bank pins 0.38% to 0.51% | R20, R19 |
-| bank utilization | 54% | 54.27% on the routed bank | R20 |
-| outline | bank at most 13,900 um2, top at most 218,000 um2 | 13,831 um2 (52.812 by 261.9 um), 217,440 um2 (201.636 by 1,078.38 um) | R20 |
-| channels between banks, bank sites, pin edges | at most 12 um; as planned | 10.26 um between rows; every bank at its site, west R0 and east MY; all 1,336 ports on their planned edges | R20 |
-| scan chains | 4 a bank and 4 in the spine, at most 1,500 flops | 36 chains, bank 1,001 flops, spine 1,349 to 1,352 with a lockup latch where a chain passes from clk to axi_clk; all shifted end to end on the final netlists | R20 |
-| reset | no control output unknown after reset | 11 top and 96 bank control outputs known from cycle 8, on the RTL and the final netlists from an unknown start | R20 |
-| same-slot merge loop | two cycles | testbench run `merge` asserts one segment every two cycles per bank | R20 |
-| segment in to delivery out | at most 14 cycles | 10 (`FIGURE latency_max_cycles`) | R20 |
-| sustained throughput | 4,000 segments per 1,000 cycles | 4,000 | R20 |
-| MBIST, every macro | under 3,000 cycles | 2,575, with all 34 results read as passing, on the RTL and on the final netlists (sign-off's gate-level runs) | R20 |
-| cells | about 177,000 (plan: 20,000 a bank, 17,000 spine) | synthesized 140,940 (bank 14,173, spine 27,556); final 218,832 (bank 18,713, top 69,128, without fill and taps); the spine's excess is mostly `win_scan` (14,294), see the specification's Cells and area | R20 |
-| testbench, coverage, mutants | every run; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; top 96.1% of lines, 94.9% of branches, bank 99.1% and 99.1%; top 30 of 30 and 20 of 20 mutants caught; bank 29 of 30 and 19 of 20 caught, the one left in each set proved equivalent by sign-off | R20 |
+| target | limit | measured |
+|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.176 ns | bank: setup +18.7 ps at SS, hold +9.6 ps at FF in func, mbist and shift; top: setup +18.6 ps at SS, hold +11.6 ps at FF over func, mbist and shift (sign-off's slack check) |
+| flat timing across both levels, every mode, all eight banks, extracted parasitics | no negative slack | setup +36.9 ps (mbist, SS), +49.0 ps (func, SS); hold +5.1 ps (func and mbist, FF), +5.8 ps (shift, FF), +8.1 ps (shift, SS); the 65 drivers without parasitics are full-adder carry outputs with no net (27) or no load (38); all 3,984 bank-boundary nets annotated on both sides |
+| bank budgets in all eight placements | hold | every port of every bank in func, mbist and shift at both corners; worst +18.3 ps (bank 1 output setup, SS, `gap_rsp_data[98]`) |
+| uncertainty | 35 ps setup, 8 ps hold | in every SDC; sign-off's sdc check passes on both levels |
+| port budgets (MAC 590, PDCP 530, uplink 470, through bus 650, AXI 940 ps) | as the limits state | in the top's SDCs, with the scan ports at a quarter period in func and mbist; sign-off's slack and sdc checks pass on the top |
+| setup slack on macro paths, func, SS | at least 60 ps | all 34 macros in flat timing: bank SRAMs +117.9 ps in, +372.9 ps out; register files +68.6 ps in, +400.8 ps out; estimates, since the macro views are typical only |
+| SLVT share | at most 32% of cells | bank 0.19%, top 19.11%, whole block 6.43% of standard cells |
+| static IR drop | 3% per rail (1.0% bank, 2.0% top) | bank 0.094% (sign-off's worst rail); top 1.71% on VDD and 1.77% on VSS, both at the register file `u_rf1`, as sign-off states them against 0.7 V (12.4 mV, 1.96% of 0.63 V) |
+| bank utilization | 54% | 54.44% on the routed bank |
+| outline | bank at most 13,900 um2, top at most 218,000 um2 | 13,888 um2 (53.028 by 261.9 um), 217,906 um2 (202.068 by 1,078.38 um) |
+| channels between banks, bank sites, pin edges | at most 12 um; as planned | 10.26 um between rows; every bank at its site, west R0 and east MY; all 1,336 ports on their planned edges |
+| scan chains | 4 a bank and 4 in the spine, at most 1,500 flops | 36 chains, bank 1,010 and 1,011 flops, spine 1,430 with a lockup latch where a chain passes from clk to axi_clk; all shifted end to end on the final netlists |
+| reset | no control output unknown after reset | 11 top and 96 bank control outputs known from cycle 8, on the RTL and the final netlists from an unknown start |
+| same-slot merge loop | two cycles | testbench run `merge` asserts one segment every two cycles per bank |
+| segment in to delivery out | at most 14 cycles | 10 (`FIGURE latency_max_cycles`) |
+| sustained throughput | 4,000 segments per 1,000 cycles | 4,000 |
+| MBIST, every macro, pass/fail and first failing address | under 3,000 cycles | 2,575 with all 34 results passing; the `mbist` run then sticks one bit in bank 5's high intervals (MBIST_RESULT[22] = 0x8000_00C9), and bits in both register files and all four bank 0 macros, and checks every result, on the RTL and on the final netlists of both levels (sign-off's gate-level runs) |
+| cells | about 177,000 (plan: 20,000 a bank, 17,000 spine) | synthesized 145,305 (bank 14,410, spine 30,025); final 228,027 (bank 19,097, top 75,251, without fill and taps); the spine's excess is mostly `win_scan` (16,627), see the specification's Cells and area |
+| testbench, coverage, mutants | every run; 90% of lines and branches; 85% and 70% of mutants | 12 of 12 runs; top 98.1% of lines, 96.6% of branches, bank 99.6% and 99.6%; top 30 of 30 and 20 of 20 mutants caught; bank 29 of 30 and 19 of 20 caught |
 
 Open and closed
 ---------------
 
 Closed: the specification, interface and review table; both Murphi models
 (`make model`); the reference model; the RTL of every unit with its 34 SRAMs
-behind MBIST wrappers; the testbench with twelve passing runs; constraints by
-mode for both levels; both levels from RTL to GDS; the closure run (R20):
-one `make signoff` from a fresh clone, both levels SIGNOFF PASS with the
-release bars, every project check passing; the project's checks of every
-target that sign-off does not judge (flat timing with its parasitics, the
-macro paths and the bank budgets, the SLVT share, the top's floorplan, the
-chains, the routed bank's utilization, the scan shift and the reset
-checks), each seen to fail on a damaged input; the hand-off folder
-(`make handoff`) and the integration notes (`doc/integration.rst`);
-release 1.0; CI (`make ci`).
+behind MBIST wrappers; the testbench with twelve passing runs, with a case
+for each RTL repair and stuck-at faults in every macro kind; constraints by
+mode for both levels; both levels from RTL to GDS; the sign-off of both
+levels with the release bars from a fresh clone (R23), every project check
+passing; the project's checks of every target that sign-off does not judge
+(flat timing with its parasitics, the macro paths and the bank budgets, the
+SLVT share, the top's floorplan, the chains, the routed bank's
+utilization, the scan shift and the reset checks), each seen to fail on a
+damaged input; the hand-off folder (`make handoff`) and the integration
+notes (`doc/integration.rst`); CI (`make ci`).
 
 Open, and weaknesses found on the way:
 
-- The margins below meet their targets but are thin, and their causes are
-  known (R21): flat setup +7.4 ps (the `axi_clk`-to-`clk` crossing carries
-  25 hold buffers, 17 of them from hold repair on global-route estimates
-  that put the `clk` tree 37 to 52 ps late), flat shift hold +4.0 ps, and
-  +66.0 ps into the register files, where the ECO repair stops. The branch
-  `margins-eco` holds the fixes: estimates from the extraction rules at
-  global route, a shift hold repair against the banks' clock, the
-  register files repaired to 80 ps, and the bank outputs' setup reserve
-  kept through the ECO's hold repair. On a routed trial its flat timing
-  gives setup +33.6 ps, hold +10.2 ps, shift hold +10.2 ps, macro paths
-  +81.0 ps and a least bank budget margin of +21.3 ps, and sign-off's
-  eight timing groups pass on it (setup +30.2 ps, hold +12.7 ps). It has
-  had no whole sign-off, so it is not on the main line. A clean `make
-  signoff` of the merge (R22) rebuilt that layout exactly, passed the
-  bank's sign-off and every project check, and passed every group of the
-  top's sign-off but the record check, which failed because the top's cell
-  area is 4.5% below the recorded figure; the merge waits for a whole run
-  with `--record`.
+- The spine holds 5,720 flops, 120 over the plan's 5,600. Its four chains
+  of 1,430 stay under the 1,500 that scan allows.
+- Polls: a bearer keeps its lowest and highest deferred poll and whether
+  others lie between them. With polls between, a report is sent at every
+  move of RX_Highest_Status until the highest is passed, and a poll that
+  finds the four-entry queue full reports at once and is deferred over the
+  whole span. No deferred trigger is lost, but such bearers can get STATUS
+  PDUs that TS 38.322 would not send. The reference model keeps every
+  deferred poll, and no testbench case makes the two differ, so such extra
+  reports are not checked.
+- Two bank mutants survived sign-off's draw (`interval_merge` `rest[8]` in
+  `span`, and the reset value of `slot_pipe`'s `lookup_segment`). Both were
+  judged unable to change an output, by reading and by a formal check in a
+  scratch folder; sign-off itself did not prove them.
 - The `axi_clk` delay chain is sized at the slow corner only, so the
-  `axi_clk` registers are clocked 35 ps ahead of `clk` at the fast corner,
-  which costs the crossing about eight hold buffers even on the branch.
+  `axi_clk` registers are clocked ahead of `clk` at the fast corner, which
+  costs the crossing hold buffers.
+- The margin fixes tried in R21 and run in R22 (a shift hold repair against
+  the banks' clock, register files repaired to 80 ps, global-route
+  estimates from the extraction rules, a setup reserve on the bank outputs)
+  are not in the repository; the records of R21 and R22 describe them.
 - The top's IR figures at the banks rest on how the bank's abstract gives
   its supply pins. The analysis draws an instance's current at the middle
   of each pin rectangle; the abstract writes each 260 um M5 strap as 5 um
@@ -96,10 +99,10 @@ Open, and weaknesses found on the way:
   centre that the bump lattice intends; the grid's offset is taken as a
   strap edge. IR passes with the points so placed.
 - Sign-off states IR drop against 0.7 V. Against the 0.63 V of the slow
-  corner the top's worst point is 1.98%, within its 2.0% share by 0.15 mV.
-- The clean run's clone had no locked limits beside it, so sign-off's lock
-  check was not applicable there; `signoff lock` in the working repository
-  passed at the same commit.
+  corner the top's worst point is 1.96%, within its 2.0% share by 0.2 mV.
+- The clean runs' clones had no locked limits beside them, so sign-off's
+  lock check was not applicable there; `signoff lock` in the working
+  repository passed at the same commit.
 - The SRAM and register-file views are typical only, with a 10% derate, so
   every macro-path figure is an estimate.
 - The per-mode SDCs take the mean clock arrival from a helper of the
@@ -109,10 +112,9 @@ Open, and weaknesses found on the way:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2dd85d7, the last commit that changed `rtl/`.
-Routing, sign-off and the project's own checks of both levels (R16 to R21) called
-for no RTL change. A later RTL change needs a reason from a report, a
-review or a failing test, given in its commit message.
+The RTL is frozen at commit e885a25, the last commit that changed `rtl/`.
+A later RTL change needs a reason from a report, a review or a failing
+test, given in its commit message.
 
 Using the repository
 --------------------
@@ -132,7 +134,7 @@ each run that decided something, with excerpts of the sign-off reports.
 | `make model` | the two Murphi models (outside CI, about seven minutes) |
 | `make flat-timing`, `make scan-shift`, `make xcheck-netlist`, `make xcheck-rtl` | the project's own checks that sign-off does not make, on the final netlists of both levels: flat timing with the unannotated drivers named, the bank-boundary wires and the 34 macros' paths at 60 ps; the scan shift of all 36 chains; the four-state reset checks |
 | `make final-checks`, `make rlcrx_bank-check-final` | the SLVT share of each level and of the whole block, the top's bank sites, orientations, channels and pin edges, the 36 chains of at most 1,500 flops, and the routed bank's utilization |
-| `make signoff` | both levels from a clean build to GDS, both sign-off runs and every project check, scheduled by `flow/scripts/signoff_all.sh` with pinned job and thread counts; `RELEASE=1` adds the release bars; the time of each step goes to `build/closure/steps.tsv` |
+| `make signoff` | both levels from a clean build to GDS, both sign-off runs and every project check, scheduled by `flow/scripts/signoff_all.sh` with pinned job and thread counts; `RELEASE=1` adds the release bars, and `RECORD=1`, in a run of its own, renews `runs/signoff.csv` after a change that moves the main figures; the time of each step goes to `build/closure/steps.tsv` |
 | `make handoff` | the hand-off folder `build/handoff/` from the signed-off build, with its manifest and check |
 | `signoff run signoff/NAME.toml` | sign-off of one level (`rlcrx_bank` first, then `rlcrx`) |
 
