@@ -488,14 +488,14 @@ class Model:
             delivery = (bearer_number, sn, length, address)
         else:
             if slot is not None and slot.sn != sn:
-                self.drop_conflict(bearer, sn)
+                self.drop_conflict(bearer, sn, poll)
                 return
             fresh = slot is None
             if fresh:
                 slot = Slot(sn)
             merged = merge_interval(slot.intervals, so, so + length - 1)
             if len(merged) > self.intervals:
-                self.drop_conflict(bearer, sn)
+                self.drop_conflict(bearer, sn, poll)
                 return
 
             # Treat a segment that adds no byte as discarded, which answers its poll at once.
@@ -516,6 +516,9 @@ class Model:
                 del self.slots[key]
                 delivery = (bearer_number, sn, slot.length, slot.base)
 
+        self.place(bearer, sn, poll, delivery, index)
+
+    def place(self, bearer, sn, poll, delivery=None, index=None):
         if bearer.offset(sn) >= bearer.offset(bearer.rx_next_highest):
             bearer.rx_next_highest = mod(sn + 1)
             if bearer.t_reassembly is not None and bearer.t_reassembly.in_burst:
@@ -536,10 +539,10 @@ class Model:
         if self.check_polls(bearer):
             self.trigger_status(bearer, 2)
 
-    def drop_conflict(self, bearer, sn):
-        if bearer.offset(sn) >= bearer.offset(bearer.rx_next_highest):
-            raise CaseError("conflict drop of SN %d above RX_Next_Highest is left open" % sn)
+    def drop_conflict(self, bearer, sn, poll):
+        # Treat the dropped segment as placed, because only its slot refused it and the peer sends it again
         self.count("conflict")
+        self.place(bearer, sn, poll)
 
     # commands
     def sync(self, final=False):

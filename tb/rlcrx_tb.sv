@@ -2108,16 +2108,18 @@ module rlcrx_tb;
                           "window_search", "window_jump_query", "window_jump_highest"};
       "status": names = '{"status_budget", "status_reassembly", "status_hole", "status_poll", "status_ranges",
                           "status_rescan", "status_cut", "status_discard", "status_repeat", "status_deferred",
-                          "status_restart", "status_restart_walk", "status_behind"};
+                          "status_restart", "status_restart_walk", "status_behind", "status_poll_many",
+                          "status_poll_between"};
       "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks", "segments_bounds",
-                            "segments_intervals", "segments_gaps", "segments_covered", "segments_last_mark"};
+                            "segments_intervals", "segments_gaps", "segments_covered", "segments_last_mark",
+                            "segments_conflict_start"};
       "reest": names = '{"reest_fifo", "reest_partial", "reest_scan", "reest_quiet", "reest_request"};
       "bank0": names = '{"bank0_flood", "bank0_buffer", "bank0_holes", "bank0_expiry"};
       "backpressure": names = '{"backpressure_mix"};
       default: names = {};
     endcase
     if (names.size() > 0) begin
-      watchdog_cycles = 80000;
+      watchdog_cycles = 120000;
       if (test_name == "inorder") begin
         test_inorder();
         test_younger_pass();

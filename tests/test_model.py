@@ -178,6 +178,23 @@ def test_ninth_interval_is_dropped():
     assert m.counts["conflict"] == 5
 
 
+def test_dropped_segment_counts_as_placed():
+    m = run(["set t_reassembly 200", "seg 28 0 F 0 10", "sync", "seg 28 64 F 0 10 poll"])
+    assert m.counts["conflict"] == 1
+    assert window(m, 28) == (0, 65, 0)
+    assert m.bearers[28].t_reassembly is not None and m.bearers[28].polls == {64}
+    lines = ["seg 12 2 F 0 10"] + ["seg 12 2 M %d 10" % (20 * k) for k in range(1, 8)] + ["seg 12 2 M 160 10 poll"]
+    m = run(lines)
+    assert m.counts["conflict"] == 1 and m.bearers[12].polls == {2} and not reports(m, 12)
+    m = model.run_case((ROOT / "tests/cases/segments_conflict_start.case").read_text().splitlines())
+    assert [header_fields(r[-1])["ack"] for r in reports(m, 28)] == [65, 65, 65]
+    assert [header_fields(r[-1])["ack"] for r in reports(m, 29)] == [65]
+    beats = reports(m, 28)[0]
+    assert [(nack_fields(b)["sn"], nack_fields(b)["so_start"], nack_fields(b)["so_end"]) for b in beats[:1]] == \
+        [(0, 10, 0xFFFF)]
+    assert (nack_fields(beats[1])["sn"], nack_fields(beats[1])["range"]) == (1, 64)
+
+
 def test_duplicates_and_overlaps():
     m = model.run_case((ROOT / "tests/cases/segments_overlap.case").read_text().splitlines())
     lengths = {d[1]: d[2] for d in m.deliveries}
@@ -327,6 +344,11 @@ def test_every_deferred_poll_is_kept():
     for bearer in range(1, 7):
         assert [header_fields(r[-1])["ack"] for r in reports(m, bearer)] == [5]
     assert [header_fields(r[-1])["ack"] for r in reports(m, 8)] == [7, 12, 17]
+    m = model.run_case((ROOT / "tests/cases/status_poll_many.case").read_text().splitlines())
+    for k in range(8):
+        assert [header_fields(r[-1])["ack"] for r in reports(m, 4 * k + 3)] == [k + 5]
+    m = model.run_case((ROOT / "tests/cases/status_poll_between.case").read_text().splitlines())
+    assert [header_fields(r[-1])["ack"] for r in reports(m, 9)] == [7, 12, 21]
 
 
 def test_timer_started_inside_a_burst_is_refused():
