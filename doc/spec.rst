@@ -195,13 +195,13 @@ Bearer state is read and written by operations, issued one every three cycles. A
    * - 11:0
      - RX_Highest_Status
    * - 12
-     - lower deferred poll valid
+     - lower spilled poll valid
    * - 24:13
-     - lower deferred poll SN
+     - lower spilled poll SN
    * - 25
-     - upper deferred poll valid
+     - upper spilled poll valid
    * - 37:26
-     - upper deferred poll SN
+     - upper spilled poll SN
    * - 38
      - STATUS report wanted
    * - 39
@@ -209,7 +209,7 @@ Bearer state is read and written by operations, issued one every three cycles. A
    * - 40
      - t-Reassembly running
    * - 41
-     - further deferred polls between lower and upper
+     - further spilled polls between lower and upper
    * - 45:42
      - zero
 
@@ -228,7 +228,7 @@ Bearer state is read and written by operations, issued one every three cycles. A
 Lane reports
 ~~~~~~~~~~~~
 
-``lane_in`` reports each good SN in the cycle after its push. A report of SN x for a bearer whose window holds x raises RX_Next_Highest to x + 1 when x ≥ RX_Next_Highest. When several lanes report one bearer in a cycle, the highest SN in the window counts. A report of an SN outside the window is ignored. When the bank's verdict says that the segment was placed in the reception buffer, the bearer is marked for the start rule at its next visit. A duplicate, a segment that adds no byte and a dropped segment leave the start rule alone, although a slot conflict or interval overflow at or above RX_Next_Highest has raised RX_Next_Highest.
+``lane_in`` reports each good SN in the cycle after its push. A report of SN x for a bearer whose window holds x raises RX_Next_Highest to x + 1 when x ≥ RX_Next_Highest. When several lanes report one bearer in a cycle, the highest SN in the window counts. A report of an SN outside the window is ignored. When the bank's verdict says that the segment was placed in the reception buffer, or dropped for a slot conflict or an interval overflow, the bearer is marked for the start rule at its next visit. A dropped segment counts as placed because the standard would place it, its lane report has raised RX_Next_Highest when x ≥ RX_Next_Highest, and the peer sends it again only after a NACK. A duplicate, a segment that adds no byte and a segment outside the window leave the start rule alone.
 
 Scans
 ~~~~~
@@ -248,7 +248,7 @@ t-Reassembly
 
 Timers count ticks of the tick generator, one every TICK_DIV + 1 cycles. A timer started for T ticks expires at the T-th tick after its start, between T − 1 and T tick periods later, and is acted on at the bearer's next visit.
 
-The stop rule of section 5.2.3.2.3 is applied at every visit. The start rule is applied at a visit when the bearer had a placed segment, a hole report or an RX_Next move since the rule was last applied and no expiry of the bearer is in hand. An event that meets an expiry in hand waits for the first visit after it. Where the rules ask whether SDU RX_Next has a missing byte below its last received byte, ``win_scan`` uses the last hole report for RX_Next, so RX_Next_Status_Trigger = RX_Next + 1 stops the timer only once that report has arrived without a hole. The stop rule runs at every visit because in loss-free in-order traffic RX_Next can move faster than the sweep, and a timer judged only after a change would expire after its stop condition had come true.
+The stop rule of section 5.2.3.2.3 is applied at every visit. The start rule is applied at a visit when the bearer had a placed segment, a segment dropped for a slot conflict or an interval overflow, a hole report or an RX_Next move since the rule was last applied and no expiry of the bearer is in hand. An event that meets an expiry in hand waits for the first visit after it. Where the rules ask whether SDU RX_Next has a missing byte below its last received byte, ``win_scan`` uses the last hole report for RX_Next, so RX_Next_Status_Trigger = RX_Next + 1 stops the timer only once that report has arrived without a hole. The stop rule runs at every visit because in loss-free in-order traffic RX_Next can move faster than the sweep, and a timer judged only after a change would expire after its stop condition had come true.
 
 An expiry is taken at a visit when no other expiry is in hand and no hole report of a new RX_Next is due, and otherwise at a later visit. The scan engine then handles it in three steps:
 
@@ -261,9 +261,9 @@ The timer then restarts when RX_Next_Highest > RX_Highest_Status + 1, or when RX
 STATUS builder
 --------------
 
-A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1 for the bearer in BEARER_SEL. A poll of SN x triggers at once when the bank discards its segment as a duplicate, as adding no byte or as outside the window (section 5.2.3.2.2), or when x < RX_Highest_Status, and is otherwise deferred until RX_Highest_Status passes x (section 5.3.4). A segment dropped for a slot conflict or an interval overflow is judged by its SN. ``win_scan`` takes each poll from the bank's verdict on its own segment. It holds up to four polls of placed or conflict-dropped segments until an operation judges them by their SN.
+A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1 for the bearer in BEARER_SEL. A poll of SN x triggers at once when the bank discards its segment as a duplicate, as adding no byte or as outside the window (section 5.2.3.2.2), or when x < RX_Highest_Status, and is otherwise deferred until RX_Highest_Status passes x (section 5.3.4). A segment dropped for a slot conflict or an interval overflow is judged by its SN. ``win_scan`` takes each poll from the bank's verdict on its own segment.
 
-A bearer keeps its lowest and highest deferred polls and whether another lies between them. When RX_Highest_Status passes the lowest, a report is triggered and the highest becomes the lowest. If another poll lay between them, a report is instead triggered at every later move of RX_Highest_Status until it passes the highest. A poll that finds all four places taken triggers a report at once and is deferred as if polls lay on every SN from RX_Highest_Status to RX_Next_Highest − 1.
+The polls judged by their SN take entries in a pool of twelve, shared by all bearers, and an operation judges each by its SN. A poll that triggers at once frees its entry. A deferred poll keeps its entry until an RX_Highest_Status move of its bearer passes its SN or RX_Next leaves it behind, and then triggers one report and frees it. A re-establishment frees the entries of its bearer. With at most twelve polls waiting or deferred in the block, reports are triggered exactly as section 5.3.4 asks, however the polls lie in the window. A poll that finds every entry taken spills. It triggers a report at once and is deferred as if polls lay on every SN from RX_Highest_Status to RX_Next_Highest − 1, which the bearer's word keeps as its lowest and highest spilled poll and a flag for those between. A report is then triggered at every move of RX_Highest_Status until it passes the highest. A spill loses no trigger but can add reports. Exact deferral of any number of polls would need a bit for every SN of every bearer, which the block does not store.
 
 t-StatusProhibit is kept in ``win_scan``'s register files with t-Reassembly and starts when the header beat is accepted. While it runs, triggers are merged into one report, which goes out at the bearer's first visit after the expiry at which the builder is free. A trigger that comes before the header of the report in progress is accepted goes out either right after that report or once the t-StatusProhibit that the report starts has expired. Which of the two is free.
 
@@ -581,7 +581,7 @@ Message model
 
 ``model/murphi/rlc_messages.m`` covers the peer, the lanes, two banks, the window scanner and the STATUS builder, with every internal message as a queue that may be served at any time. A message that its receiver does not expect in its state is an error. The model checks that every SDU is delivered once and only when all its bytes arrived, that every SDU below RX_Next is delivered, that the bitmap matches the deliveries inside the window, that RX_Next ≤ RX_Highest_Status ≤ RX_Next_Highest ≤ RX_Next + window, that a STATUS PDU never acknowledges an SDU that was not delivered or reports a delivered one as missing, that scans settle with RX_Next and RX_Highest_Status on missing SDUs, and that the hole flag is right when the block is quiet. From every state a state must be reachable in which the peer has all SDUs acknowledged.
 
-The scanner applies the t-Reassembly start rule on the verdict of a placed segment, on a hole report and on an RX_Next move, and an event that meets an expiry in hand waits until the expiry ends. The restart gap read is a request to the owning bank and an answer back, and the restart is judged against RX_Next_Highest as it is when the answer arrives, so lane reports can raise it in between.
+The scanner applies the t-Reassembly start rule on the verdict of a placed segment or of one dropped for a slot conflict or an interval overflow, on a hole report and on an RX_Next move, and an event that meets an expiry in hand waits until the expiry ends. The restart gap read is a request to the owning bank and an answer back, and the restart is judged against RX_Next_Highest as it is when the answer arrives, so lane reports can raise it in between.
 
 The model is cut down to the following sizes.
 

@@ -357,27 +357,33 @@ module win_scan
     end
   end
 
-  // mark the bearers of placed segments for the start rule
+  // Mark the bearers of placed segments for the start rule. A segment dropped for a
+  // slot conflict or an interval overflow counts as placed, because its lane report
+  // has raised RX_Next_Highest and the peer sends it again only after a NACK.
   logic [BEARERS-1:0]     placed_bearers;
 
   always_comb begin
     placed_bearers = '0;
     for (int k = 0; k < BANKS; k++) begin
-      if (verdict_valid_q[k] && verdict_placed_q[k]) begin
+      if (verdict_valid_q[k] && (verdict_placed_q[k] || verdict_conflict_q[k])) begin
         placed_bearers = placed_bearers | bit_of(verdict_bearer_q[k]);
       end
     end
   end
 
-  // Poll queue
+  // Poll entries
 
   // A poll on a segment that the bank discarded triggers a report at once. The
   // poll of a placed segment, or of one dropped for a slot conflict or an interval
-  // overflow, waits in an entry to be judged by its SN. A poll that finds every
-  // entry taken spills to a flag of its bearer.
-  localparam int POLLS = 4;
+  // overflow, takes an entry and is judged by its SN. An entry whose poll lies at
+  // or above RX_Highest_Status stays held until RX_Highest_Status passes it or
+  // RX_Next leaves it behind. A poll that finds every entry taken spills to a flag
+  // of its bearer.
+  localparam int POLLS = 12;
+  localparam int POLL_BITS = $clog2(POLLS);
 
   logic [POLLS-1:0]       poll_used;
+  logic [POLLS-1:0]       poll_held;
   logic [4:0]             poll_entry_bearer [POLLS];
   logic [11:0]            poll_entry_sn [POLLS];
   logic [BEARERS-1:0]     poll_spill;
@@ -387,12 +393,14 @@ module win_scan
   logic [2:0]             poll_bank [POLLS];
   logic [BEARERS-1:0]     poll_lost;
   logic [POLLS-1:0]       poll_release;
+  logic [POLLS-1:0]       poll_hold;
+  logic [POLLS-1:0]       poll_passed;
   logic [POLLS-1:0]       poll_flight;
   logic [BEARERS-1:0]     spill_take;
   logic [POLLS-1:0]       poll_ready;
   logic                   poll_any;
-  logic [1:0]             poll_first;
-  logic [1:0]             poll_index;
+  logic [POLL_BITS-1:0]   poll_first;
+  logic [POLL_BITS-1:0]   poll_index;
   logic                   poll_spilled;
   logic [11:0]            poll_sn;
   logic                   poll_done;
@@ -412,40 +420,52 @@ module win_scan
     end
   end
 
-  // take the kept polls into free entries in bank order
+  // Give the n-th kept poll, in bank order, the n-th free entry. Ranks are counted
+  // side by side to keep the allocation shallow.
   always_comb begin
-    logic [POLLS-1:0] free;
-    free = ~poll_used;
+    logic [3:0] kept_rank [BANKS];
+    logic [4:0] free_rank [POLLS];
+    logic [3:0] kept_count;
+    logic [4:0] free_count;
+
+    kept_count = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      kept_rank[k] = kept_count;
+      kept_count = kept_count + 4'(poll_kept[k]);
+    end
+    free_count = '0;
+    for (int e = 0; e < POLLS; e++) begin
+      free_rank[e] = free_count;
+      free_count = free_count + {4'd0, !poll_used[e]};
+    end
+
     poll_load = '0;
-    poll_lost = '0;
     for (int e = 0; e < POLLS; e++) begin
       poll_bank[e] = '0;
-    end
-    for (int k = 0; k < BANKS; k++) begin
-      logic found;
-      found = 1'b0;
-      for (int e = 0; e < POLLS; e++) begin
-        if (poll_kept[k] && free[e] && !found) begin
-          found = 1'b1;
-          free[e] = 1'b0;
+      for (int k = 0; k < BANKS; k++) begin
+        if (!poll_used[e] && poll_kept[k] && free_rank[e] == 5'(kept_rank[k])) begin
           poll_load[e] = 1'b1;
           poll_bank[e] = 3'(k);
         end
       end
-      if (poll_kept[k] && !found) begin
+    end
+
+    poll_lost = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      if (poll_kept[k] && 5'(kept_rank[k]) >= free_count) begin
         poll_lost = poll_lost | bit_of(verdict_bearer_q[k]);
       end
     end
   end
 
-  // offer the first waiting poll to the operations
+  // offer the first poll not yet judged to the operations
   always_comb begin
-    poll_ready = poll_used & ~poll_flight;
+    poll_ready = poll_used & ~poll_held & ~poll_flight;
     poll_any = |poll_ready;
     poll_first = '0;
     for (int e = POLLS - 1; e >= 0; e--) begin
       if (poll_ready[e]) begin
-        poll_first = 2'(e);
+        poll_first = POLL_BITS'(e);
       end
     end
   end
@@ -453,9 +473,11 @@ module win_scan
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       poll_used <= '0;
+      poll_held <= '0;
       poll_spill <= '0;
     end else begin
       poll_used <= (poll_used & ~poll_release) | poll_load;
+      poll_held <= (poll_held & ~poll_release) | poll_hold;
       poll_spill <= (poll_spill & ~spill_take) | poll_lost;
     end
   end
@@ -782,6 +804,7 @@ module win_scan
   logic                   can_go;
   logic                   expiry_busy;
   logic                   expiry_cancel;
+  logic                   poll_keep;
 
   assign can_go = ~stat_busy & ~stat_go_valid;
   assign expiry_busy = (expiry_valid & (expiry_bearer == op_bearer))
@@ -808,6 +831,8 @@ module win_scan
     logic        running;
     logic        release_low;
     logic        release_high;
+    logic [11:0] entry_offset;
+    logic        entry_release;
 
     state_next = state_now;
     timer_next = timer_now;
@@ -819,6 +844,10 @@ module win_scan
     running = 1'b0;
     release_low = 1'b0;
     release_high = 1'b0;
+    entry_offset = '0;
+    entry_release = 1'b0;
+    poll_keep = 1'b0;
+    poll_passed = '0;
     trigger_now = 1'b0;
     expiry_take = 1'b0;
     expiry_cancel = 1'b0;
@@ -912,27 +941,8 @@ module win_scan
         end else if (poll_offset[11] || poll_offset < highest_offset) begin
           // trigger at once outside the window or below RX_Highest_Status
           trigger_now = 1'b1;
-        end else if (!state_now.poll_low_valid) begin
-          state_next.poll_low_valid = 1'b1;
-          state_next.poll_low_sn = poll_sn;
-        end else if (poll_offset < low_offset) begin
-          // a new lowest; the old one becomes the highest or lies between
-          state_next.poll_low_sn = poll_sn;
-          if (state_now.poll_high_valid) begin
-            state_next.poll_between = 1'b1;
-          end else begin
-            state_next.poll_high_valid = 1'b1;
-            state_next.poll_high_sn = state_now.poll_low_sn;
-          end
-        end else if (poll_offset > low_offset && !state_now.poll_high_valid) begin
-          state_next.poll_high_valid = 1'b1;
-          state_next.poll_high_sn = poll_sn;
-        end else if (poll_offset > low_offset && poll_offset != high_offset) begin
-          // a new highest pushes the old one between, or the poll lies between
-          state_next.poll_between = 1'b1;
-          if (poll_offset > high_offset) begin
-            state_next.poll_high_sn = poll_sn;
-          end
+        end else begin
+          poll_keep = 1'b1;
         end
       end
 
@@ -983,7 +993,19 @@ module win_scan
           state_next.poll_high_valid = 1'b0;
           state_next.poll_between = 1'b0;
         end
-        trigger_now = release_low | release_high;
+
+        // release the held entries of the bearer that RX_Highest_Status passed
+        for (int e = 0; e < POLLS; e++) begin
+          entry_offset = above(poll_entry_sn[e], look_rx_next);
+          if (job_kind != JOB_NEXT) begin
+            entry_release = entry_offset < result_offset;
+          end else begin
+            entry_release = ~passed & (entry_offset < highest_raw);
+          end
+          poll_passed[e] = poll_held[e] & (poll_entry_bearer[e] == op_bearer)
+                         & (entry_offset[11] | entry_release);
+        end
+        trigger_now = release_low | release_high | (|poll_passed);
 
         // t-Reassembly expiry: restart and report
         if (job_kind == JOB_EXPIRY) begin
@@ -1108,8 +1130,10 @@ module win_scan
       spill_take = spill_take | bit_of(op_bearer);
     end
     for (int e = 0; e < POLLS; e++) begin
-      poll_flight[e] = (op_b | op_c | op_d) & (op_kind == OP_POLL) & ~poll_spilled & (poll_index == 2'(e));
-      poll_release[e] = (poll_done & ~poll_spilled & (poll_index == 2'(e)))
+      poll_flight[e] = (op_b | op_c | op_d) & (op_kind == OP_POLL) & ~poll_spilled & (poll_index == POLL_BITS'(e));
+      poll_hold[e] = poll_done & ~poll_spilled & (poll_index == POLL_BITS'(e)) & poll_keep;
+      poll_release[e] = (poll_done & ~poll_spilled & (poll_index == POLL_BITS'(e)) & ~poll_keep)
+                      | (op_d & (op_kind == OP_END) & poll_passed[e])
                       | (op_d & (op_kind == OP_REEST) & (poll_entry_bearer[e] == op_bearer));
     end
   end
@@ -1652,7 +1676,7 @@ module win_scan
       scan_idle <= 1'b0;
     end else begin
       scan_idle <= (scan_state == SCAN_IDLE) & ~|waiting & ~expiry_valid & ~stat_pending & ~reest_pending
-                 & ~restart_valid & ~sent_valid & ~|trigger_request & ~|report_owed & ~|poll_used & ~|poll_spill;
+                 & ~restart_valid & ~sent_valid & ~|trigger_request & ~|report_owed & ~|(poll_used & ~poll_held) & ~|poll_spill;
     end
   end
 
