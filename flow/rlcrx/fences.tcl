@@ -195,6 +195,23 @@ if {$edge_keepout > 0} {
   puts [format "fences: spine edges kept free of cells for %.1f um from the banks, %.1f to %.1f um" $edge_keepout $low $high]
 }
 
+# Thin out the west columns of the middle fence for global placement
+# The crossbar's selection logic for the west banks, the register block's read
+# multiplexers and the scanner meet in the fence's first columns beside the
+# strip, where the north-south wires to the row 1 and row 2 banks overflowed
+# global routes by a track. A blockage there caps the cells' density in global
+# placement, which then makes it whole, since a blockage both soft and partial
+# is not valid DEF. Like the strips, it then keeps later repair buffers out.
+if {$middle_west_relief > 0} {
+  lassign $fence_box(middle) _ y0 _ y1
+  set x0 [expr {$spine_low + $edge_keepout}]
+  set x1 [expr {$x0 + $middle_west_relief}]
+  set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+  $blockage setMaxDensity $middle_west_density
+  puts [format "fences: %.1f to %.1f um of the middle fence held to %d%% of cells for global placement" $x0 $x1 $middle_west_density]
+}
+
 # Stop if a chosen cell belongs to no fence
 if {[dict size $free]} {
   error "fences: [dict size $free] cells in no fence, such as [lrange [dict keys $free] 0 9]"

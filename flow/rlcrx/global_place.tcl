@@ -40,6 +40,15 @@ foreach region $regions {
 }
 puts "gpl: [llength $regions] fences taken away"
 
+# Make partial blockages whole for the later stages
+set partial [lmap blockage [$block getBlockages] {
+  expr {[$blockage getMaxDensity] > 0 ? $blockage : [continue]}
+}]
+foreach blockage $partial {
+  $blockage setMaxDensity 0
+}
+puts "gpl: [llength $partial] partial blockages made whole"
+
 # Report and save
 estimate_parasitics -placement
 report_stage_timing 3_1_gpl

@@ -59,6 +59,11 @@ set north_height 70.0
 set edge_keepout 6.0
 set edge_keepout_span {-1100.0 1100.0}
 
+# Columns of the middle fence beside the west strip held to a share of cells
+# during global placement, in um and percent
+set middle_west_relief 8.0
+set middle_west_density 30
+
 # Scan
 # The spine has four chains of its own, on scan ports 32 to 35.
 set scan_twins {
