@@ -199,6 +199,53 @@ if {[dict size $needs]} {
   lassign [bank_output_hold_needs $bank_output_hold_target] worst needs
   puts [format "eco: worst hold budget margin at the bank outputs now %.1f ps at %s" {*}$worst]
 }
+
+# Repair hold from the input ports to a target
+# Input delays count from the mean clock arrival at the bank registers. This
+# view takes that arrival from the bank's view and flat timing from the
+# bank's routed tree, and the two read it up to 9 ps apart at the fast
+# corner, so paths from the inputs keep input_hold_target of hold slack here.
+set input_hold_target 12.0
+proc input_hold_needs {target} {
+  global repair_hold_margin
+  set needs {}
+  set worst {}
+  set paths [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -scenes fast \
+               -group_path_count 5000 -endpoint_path_count 1 -slack_max 1000]
+  foreach path $paths {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    set clocks [expr {[llength $cell] ? [get_pins -quiet -of_objects $cell -filter "is_register_clock"] : {}}]
+    if {![llength $clocks]} continue
+    set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack $endpoint]
+    }
+    if {$slack >= $target} continue
+    foreach clock $clocks {
+      dict set needs [get_full_name $clock] [expr {$target - $repair_hold_margin}]
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no hold path from an input port to a register"
+  }
+  return [list $worst $needs]
+}
+lassign [input_hold_needs $input_hold_target] worst needs
+puts [format "eco: worst hold slack from the input ports %.1f ps at %s" {*}$worst]
+if {[dict size $needs]} {
+  puts "eco: repairing hold from the input ports, [dict size $needs] capturing registers"
+  dict for {clock extra} $needs {
+    set_clock_uncertainty -hold [expr {$hold_uncertainty + $extra}] [get_pins $clock]
+  }
+  layout_repair_routed $eco_rounds 0 $extract_args \
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer] \
+    [list -hold_margin $repair_hold_margin]
+  unset_clock_uncertainty -hold [get_pins [dict keys $needs]]
+  lappend repaired input_hold
+  lassign [input_hold_needs $input_hold_target] worst needs
+  puts [format "eco: worst hold slack from the input ports now %.1f ps at %s" {*}$worst]
+}
 puts "eco: repairs made: [expr {[llength $repaired] ? $repaired : {none}}]"
 
 # Save, then time the extracted wires again
