@@ -413,7 +413,8 @@ ruleset b: bank_t do
         slot[b].valid := false;
       end;
     elsif slot[b].valid & slot[b].sn != sn then
-      -- slot conflict
+      -- slot conflict, which the start rule counts as placed
+      placed := true;
     elsif slot[b].valid & ((bank_q[b].kind = FIRST & slot[b].first)
                            | (bank_q[b].kind = LAST & slot[b].last)) then
       -- bytes held, no new last mark
