@@ -2,18 +2,18 @@ name,figure,value
 rlcrx,bench_latency_max_cycles,10
 rlcrx,bench_mbist_cycles,2575
 rlcrx,bench_segments_per_kcycle,4000
-rlcrx,cell_area_um2,9803.83
+rlcrx,cell_area_um2,10028
 rlcrx,core_area_um2,217906
 rlcrx,die_area_um2,217906
 rlcrx,excepted_endpoints,0
 rlcrx,exceptions,5
-rlcrx,hold_slack_ns,0.011577
+rlcrx,hold_slack_ns,0.012929
 rlcrx,period_ns,1.176
-rlcrx,power_mw,249.1
-rlcrx,setup_slack_ns,0.01856
-rlcrx,synth_cells,30025
-rlcrx,timed_endpoints,39915
-rlcrx,wire_length_um,2.28134e+06
+rlcrx,power_mw,249.454
+rlcrx,setup_slack_ns,0.021687
+rlcrx,synth_cells,32211
+rlcrx,timed_endpoints,40863
+rlcrx,wire_length_um,2.25877e+06
 rlcrx_bank,bench_latency_max_cycles,10
 rlcrx_bank,bench_mbist_cycles,2575
 rlcrx_bank,bench_segments_per_kcycle,4000
