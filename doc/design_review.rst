@@ -56,7 +56,7 @@ The plan was reviewed twice before design work, each time by engineers who had n
      - Registering every bank signal on both sides put about 6,700 flops in the spine, over the 6,000 that four chains of 1,500 hold.
      - high
      - Bank signals are registered inside the bank only, with one cycle of spine wire, and the spine is budgeted unit by unit at 5,600 flops.
-     - flop count of the first synthesis, scan stitching report. The spine holds 5,720 flops (R23), over its budget, in four chains of 1,430 (``make final-checks``).
+     - flop count of the first synthesis, scan stitching report. The spine holds 5,878 flops (R24), over its budget, in four chains of at most 1,470 (``make final-checks``).
    * - DR-10
      - With three segments an SDU on four distinct banks a cycle, banks complete in clusters and the last delivery waits two cycles for its bank and two for a PDCP port, which gave 15 cycles.
      - high

@@ -335,7 +335,7 @@ The spine runs south to north in the order of the data, and its registers are fe
      - 70 µm
      - ``dlv_arb``, ``status_build``, the third through-bus stage
 
-The middle fence lies opposite the west-edge AXI and test pins, which reach the spine through the channel between rows 1 and 2. Global placement fills it to a density of at most 45%, because at 55% the cells of ``csr``, the crossbar and the through bus beside the port clusters of the west banks in rows 1 and 2 left too few vertical tracks for global routing. The crossbar's lane registers feed all eight banks, so in the middle their longest path to a bank is about 500 µm instead of 1,000 µm from the south end. The lanes' side of those registers has slack, and the credits and priorities stay beside the lanes. ``dlv_arb`` stays at the north end with the PDCP ports, because its grant waits for ``pdcp_ready``, which arrives late at that edge.
+The middle fence lies opposite the west-edge AXI and test pins, which reach the spine through the channel between rows 1 and 2. Global placement fills it to a density of at most 45%, because at 55% the cells of ``csr``, the crossbar and the through bus beside the port clusters of the west banks in rows 1 and 2 left too few vertical tracks for global routing. For the same reason its first 8 µm beside the west strip are held to 30% of cells in global placement and kept free of later buffers. The crossbar's lane registers feed all eight banks, so in the middle their longest path to a bank is about 500 µm instead of 1,000 µm from the south end. The lanes' side of those registers has slack, and the credits and priorities stay beside the lanes. ``dlv_arb`` stays at the north end with the PDCP ports, because its grant waits for ``pdcp_ready``, which arrives late at that edge.
 
 Every bank input except ``dlv_pop`` is registered inside the bank, and every output comes from a flop. The spine drives bank inputs from its own unit registers and captures bank outputs in the consuming unit, so a bank port path is flop to flop in one cycle, with up to 1,000 µm of repeated spine wire and one level of selection. The spine adds no register of its own at the bank edge. The bank's port budgets must hold in all eight placements, and the flat timing check (``make flat-timing``) measures each bank port of the routed top against them.
 
@@ -351,7 +351,7 @@ Sizes and margins
 Cells and area
 ~~~~~~~~~~~~~~
 
-The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 in the spine, with at most 5,600 flops in each bank and in the spine, so that four scan chains of 1,500 hold them. The table gives the size as built, from the synthesis reports and the final netlists (R23). Final cells are the standard cells of the routed netlist, with clock tree, repair and hold buffers, and without fill and tap cells.
+The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 in the spine, with at most 5,600 flops in each bank and in the spine, so that four scan chains of 1,500 hold them. The table gives the size as built, from the synthesis reports and the final netlists (R24). Final cells are the standard cells of the routed netlist, with clock tree, repair and hold buffers, and without fill and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -368,16 +368,16 @@ The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 
      - 4,043
    * - spine
      - 17,000
-     - 30,025
-     - 75,251
-     - 5,720
+     - 32,211
+     - 77,928
+     - 5,878
    * - ``rlcrx``, eight banks and the spine
      - 177,000
-     - 145,305
-     - 228,027
-     - 38,064
+     - 147,491
+     - 230,704
+     - 38,222
 
-The whole block synthesizes to 82% of the planned 177,000 cells, and the routed block holds 29% more than the plan. The bank is 28% under its plan with ``INTERVALS`` at 8, the largest value accepted, so the bank's logic cannot grow to the planned size and the plan overstated it. The spine is 13,025 cells (77%) over its plan. Most of the excess is in ``win_scan`` (16,627 cells by unit), which compares and raises RX_Next_Highest of 32 bearers for four lanes at once and searches 512 bits for a scan. The crossbar ``seg_xbar`` (3,496) and ``csr`` (2,619) come next. The spine's 5,720 flops are 120 over the planned 5,600, but its four chains of 1,430 stay under 1,500, so the excess costs area and routing but no scan chain. The final spine holds 2.5 times its synthesized cells. By instance name, the repair of slew and load on the long spine wires added 31,149 buffers, hold repair 6,612, setup repair 4,728 and the clock trees 744. The design was neither padded nor cut to meet the plan. The sign-off limits hold each level's synthesized cells to twice its planned size (40,000 a bank, 34,000 in the spine).
+The whole block synthesizes to 83% of the planned 177,000 cells, and the routed block holds 30% more than the plan. The bank is 28% under its plan with ``INTERVALS`` at 8, the largest value accepted, so the bank's logic cannot grow to the planned size and the plan overstated it. The spine is 15,211 cells (89%) over its plan. Most of the excess is in ``win_scan`` (18,848 cells by unit), which compares and raises RX_Next_Highest of 32 bearers for four lanes at once, searches 512 bits for a scan and holds twelve deferred polls with their SNs. The crossbar ``seg_xbar`` (3,488) and ``csr`` (2,556) come next. The spine's 5,878 flops are 278 over the planned 5,600, but its four chains of at most 1,470 stay under 1,500, so the excess costs area and routing but no scan chain. The final spine holds 2.4 times its synthesized cells. By instance name in the final layout, the repair of slew and load on the long spine wires added 29,214 buffers, hold repair 7,117, setup repair 6,382 and the clock trees 854. The design was neither padded nor cut to meet the plan. The sign-off limits hold each level's synthesized cells to twice its planned size (40,000 a bank, 34,000 in the spine).
 
 The bank core is sized from the synthesized cell area with scan flops (2,521 µm²), grown by 16% to 2,924 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,924 + 4,213) / 0.54 = 13,217 µm². The core is 259.74 µm high, the macro column with its keep-outs in whole rows, and 50.868 µm wide, the width taken to the nearest site. With 1.08 µm margins the die is 53.028 µm by 261.9 µm. The routed bank lands at 54.44%.
 
@@ -386,7 +386,7 @@ Two bank columns and the spine give a width of 2 × 53.028 + 96.012 = 202.068 µ
 Flops
 ~~~~~
 
-The synthesized netlist of the bank is flat, so its flops are counted by instance name. The spine's cells and flops are counted under each unit instance of the synthesized top (``make rlcrx-counts``). Both tables are of R23.
+The synthesized netlist of the bank is flat, so its flops are counted by instance name. The spine's cells and flops are counted under each unit instance of the synthesized top (``make rlcrx-counts``). Both tables are of R24, whose bank is that of R23.
 
 .. list-table:: Bank flops
    :header-rows: 1
@@ -429,38 +429,38 @@ The synthesized netlist of the bank is flat, so its flops are counted by instanc
      - Cells
      - Flops
    * - ``lane_in`` (4)
-     - 1,839
+     - 1,842
      - 764
    * - ``seg_xbar``
-     - 3,496
+     - 3,488
      - 405
    * - ``win_scan``
-     - 16,627
-     - 2,427
+     - 18,848
+     - 2,585
    * - ``status_build``
-     - 1,735
+     - 1,756
      - 372
    * - ``dlv_arb``
-     - 1,090
+     - 1,086
      - 150
    * - ``thru_pipe``
      - 1,632
      - 816
    * - ``axi_slave``
-     - 313
+     - 314
      - 94
    * - ``csr``
-     - 2,619
+     - 2,556
      - 571
    * - ``mbist_seq``
-     - 599
+     - 614
      - 110
    * - reset and mode pipeline, output buffers
      - 75
      - 11
    * - total
-     - 30,025
-     - 5,720
+     - 32,211
+     - 5,878
 
 Latency
 ~~~~~~~
