@@ -274,3 +274,14 @@ before the clock tree.
      - top deck 0 (sign-off drc passed)
      - top 75,251, SLVT 19.11%; bank 19,097; every project check passed; least bank budget margin +18.3
      - ``r23_rtl_repairs.rst``
+   * - R24
+     - 5401347 (record on the working build of 7e6195c)
+     - rlcrx_bank, rlcrx
+     - conflict drops and the poll pool (8b85ecf), the west columns of the middle fence thinned (bb80522), input hold in the ECO stage (7e6195c); ``make signoff RELEASE=1`` from a fresh clone
+     - +21.7 (top), +18.7 (bank); +44.9 (flat, func and mbist)
+     - 0
+     - +12.9 (top), +9.6 (bank); +1.5 (flat, shift SS), +8.5 (flat, FF)
+     - 0 (8 to 25 in the trials)
+     - top deck 0 (sign-off drc passed)
+     - top 77,928, SLVT 17.50%; bank 19,097; every project check passed; least bank budget margin +17.6
+     - ``r24_poll_pool.rst``
