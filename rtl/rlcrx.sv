@@ -110,6 +110,8 @@ module rlcrx
   logic                            bmp_req_valid;
   logic                            bmp_req_clear;
   logic [7:0]                      bmp_req_row;
+  logic [8:0]                      bmp_req_low;
+  logic [9:0]                      bmp_req_high;
   logic [BANKS-1:0]                bmp_rsp_valid;
   logic [BANKS-1:0][63:0]          bmp_rsp_data;
   logic [BANKS-1:0]                gap_req_valid;
@@ -370,6 +372,8 @@ module rlcrx
     .bmp_req_valid             (bmp_req_valid),
     .bmp_req_clear             (bmp_req_clear),
     .bmp_req_row               (bmp_req_row),
+    .bmp_req_low               (bmp_req_low),
+    .bmp_req_high              (bmp_req_high),
     .bmp_rsp_valid             (bmp_rsp_valid),
     .bmp_rsp_data              (bmp_rsp_data),
     .rxn_valid                 (rxn_valid),
@@ -621,6 +625,8 @@ module rlcrx
     .bmp_req_valid   (bmp_req_valid),
     .bmp_req_clear   (bmp_req_clear),
     .bmp_req_row     (bmp_req_row),
+    .bmp_req_low     (bmp_req_low),
+    .bmp_req_high    (bmp_req_high),
     .bmp_rsp_valid   (bmp_rsp_valid[0]),
     .bmp_rsp_data    (bmp_rsp_data[0]),
     .gap_req_valid   (gap_req_valid[0]),
@@ -672,6 +678,8 @@ module rlcrx
     .bmp_req_valid   (bmp_req_valid),
     .bmp_req_clear   (bmp_req_clear),
     .bmp_req_row     (bmp_req_row),
+    .bmp_req_low     (bmp_req_low),
+    .bmp_req_high    (bmp_req_high),
     .bmp_rsp_valid   (bmp_rsp_valid[1]),
     .bmp_rsp_data    (bmp_rsp_data[1]),
     .gap_req_valid   (gap_req_valid[1]),
@@ -723,6 +731,8 @@ module rlcrx
     .bmp_req_valid   (bmp_req_valid),
     .bmp_req_clear   (bmp_req_clear),
     .bmp_req_row     (bmp_req_row),
+    .bmp_req_low     (bmp_req_low),
+    .bmp_req_high    (bmp_req_high),
     .bmp_rsp_valid   (bmp_rsp_valid[2]),
     .bmp_rsp_data    (bmp_rsp_data[2]),
     .gap_req_valid   (gap_req_valid[2]),
@@ -774,6 +784,8 @@ module rlcrx
     .bmp_req_valid   (bmp_req_valid),
     .bmp_req_clear   (bmp_req_clear),
     .bmp_req_row     (bmp_req_row),
+    .bmp_req_low     (bmp_req_low),
+    .bmp_req_high    (bmp_req_high),
     .bmp_rsp_valid   (bmp_rsp_valid[3]),
     .bmp_rsp_data    (bmp_rsp_data[3]),
     .gap_req_valid   (gap_req_valid[3]),
@@ -825,6 +837,8 @@ module rlcrx
     .bmp_req_valid   (bmp_req_valid),
     .bmp_req_clear   (bmp_req_clear),
     .bmp_req_row     (bmp_req_row),
+    .bmp_req_low     (bmp_req_low),
+    .bmp_req_high    (bmp_req_high),
     .bmp_rsp_valid   (bmp_rsp_valid[4]),
     .bmp_rsp_data    (bmp_rsp_data[4]),
     .gap_req_valid   (gap_req_valid[4]),
@@ -876,6 +890,8 @@ module rlcrx
     .bmp_req_valid   (bmp_req_valid),
     .bmp_req_clear   (bmp_req_clear),
     .bmp_req_row     (bmp_req_row),
+    .bmp_req_low     (bmp_req_low),
+    .bmp_req_high    (bmp_req_high),
     .bmp_rsp_valid   (bmp_rsp_valid[5]),
     .bmp_rsp_data    (bmp_rsp_data[5]),
     .gap_req_valid   (gap_req_valid[5]),
@@ -927,6 +943,8 @@ module rlcrx
     .bmp_req_valid   (bmp_req_valid),
     .bmp_req_clear   (bmp_req_clear),
     .bmp_req_row     (bmp_req_row),
+    .bmp_req_low     (bmp_req_low),
+    .bmp_req_high    (bmp_req_high),
     .bmp_rsp_valid   (bmp_rsp_valid[6]),
     .bmp_rsp_data    (bmp_rsp_data[6]),
     .gap_req_valid   (gap_req_valid[6]),
@@ -978,6 +996,8 @@ module rlcrx
     .bmp_req_valid   (bmp_req_valid),
     .bmp_req_clear   (bmp_req_clear),
     .bmp_req_row     (bmp_req_row),
+    .bmp_req_low     (bmp_req_low),
+    .bmp_req_high    (bmp_req_high),
     .bmp_rsp_valid   (bmp_rsp_valid[7]),
     .bmp_rsp_data    (bmp_rsp_data[7]),
     .gap_req_valid   (gap_req_valid[7]),

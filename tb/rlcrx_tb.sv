@@ -2109,7 +2109,7 @@ module rlcrx_tb;
       "status": names = '{"status_budget", "status_reassembly", "status_hole", "status_poll", "status_ranges",
                           "status_rescan", "status_cut", "status_discard", "status_repeat", "status_deferred",
                           "status_restart", "status_restart_walk", "status_behind", "status_poll_many",
-                          "status_poll_between", "status_poll_pool"};
+                          "status_poll_between", "status_poll_pool", "status_poll_burst", "status_poll_bearers"};
       "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks", "segments_bounds",
                             "segments_intervals", "segments_gaps", "segments_covered", "segments_last_mark",
                             "segments_conflict_start"};

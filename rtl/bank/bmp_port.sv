@@ -3,6 +3,7 @@
 module bmp_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic [2:0]  bank_id,
 
   // edge control
   input  logic        phase,
@@ -18,10 +19,22 @@ module bmp_port (
   output logic [63:0] row_data,
   output logic        skip,
 
+  // poll marks of the segment pipeline
+  input  logic        mark_valid,
+  input  logic [7:0]  mark_row,
+  input  logic [5:0]  mark_bit,
+
+  // cleared bits, for the rows in flight
+  output logic        clear_now,
+  output logic [7:0]  clear_row,
+  output logic [63:0] clear_mask,
+
   // scanner
   input  logic        req_valid,
   input  logic        req_clear,
   input  logic [7:0]  req_row,
+  input  logic [8:0]  req_low,
+  input  logic [9:0]  req_high,
   output logic        rsp_valid,
 
   // re-establishment
@@ -40,14 +53,17 @@ module bmp_port (
   logic       scan_pending;
   logic       scan_clear;
   logic [7:0] scan_row;
-  logic       scan_go;
+  logic [8:0] scan_low;
+  logic [9:0] scan_high;
+  logic       scan_read_go;
+  logic       scan_clear_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       scan_pending <= 1'b0;
     end else if (req_valid) begin
       scan_pending <= 1'b1;
-    end else if (scan_go) begin
+    end else if (scan_read_go || scan_clear_go) begin
       scan_pending <= 1'b0;
     end
   end
@@ -56,7 +72,57 @@ module bmp_port (
     if (req_valid) begin
       scan_clear <= req_clear;
       scan_row <= req_row;
+      scan_low <= req_low;
+      scan_high <= req_high;
     end
+  end
+
+  // poll marks waiting for the port, two at most
+  logic [1:0]      mark_queued;
+  logic [1:0][7:0] mark_queue_row;
+  logic [1:0][5:0] mark_queue_bit;
+  logic            mark_go;
+  logic            mark_keep;
+
+  assign mark_keep = mark_valid & !(reest_valid & (mark_row[7:3] == reest_bearer));
+
+  // Pop the head, drop the marks of a bearer being swept, and append the new mark.
+  always_ff @(posedge clk) begin
+    logic [1:0]      queued;
+    logic [1:0][7:0] rows;
+    logic [1:0][5:0] bits;
+
+    queued = mark_queued;
+    rows = mark_queue_row;
+    bits = mark_queue_bit;
+    if (mark_go) begin
+      queued = {1'b0, queued[1]};
+      rows[0] = rows[1];
+      bits[0] = bits[1];
+    end
+    for (int k = 0; k < 2; k++) begin
+      if (reest_valid && rows[k][7:3] == reest_bearer) begin
+        queued[k] = 1'b0;
+      end
+    end
+    if (queued == 2'b10) begin
+      queued = 2'b01;
+      rows[0] = rows[1];
+      bits[0] = bits[1];
+    end
+    if (mark_keep) begin
+      rows[queued[0]] = mark_row;
+      bits[queued[0]] = mark_bit;
+      queued[queued[0]] = 1'b1;
+    end
+
+    if (!rst_n) begin
+      mark_queued <= 2'b00;
+    end else begin
+      mark_queued <= queued;
+    end
+    mark_queue_row <= rows;
+    mark_queue_bit <= bits;
   end
 
   // write buffer
@@ -64,26 +130,83 @@ module bmp_port (
   logic [1:0][7:0]  buffer_row;
   logic [1:0][63:0] buffer_data;
   logic             buffer_full;
+  logic             buffer_empty;
 
   assign buffer_full = &buffer_valid;
+  assign buffer_empty = ~|buffer_valid;
 
-  // Give a write edge to the scanner first, then to a completion, then to a buffered row.
-  // A scanner operation waits while the buffer is full, because the completion it
-  // displaces would have nowhere to go.
-  logic write_edge;
-  logic park;
-  logic direct;
-  logic drain;
-  logic drain_entry;
+  // A bit clear reads its row at one write edge and writes it at the next, so that a
+  // poll mark or a scanner clear never loses a completion to the same row. It starts
+  // only with the buffer empty, because each of its two edges can displace a completion.
+  logic        write_edge;
+  logic        clear_active;
+  logic        clear_reading;
+  logic [63:0] clear_data;
+  logic [8:0]  clear_low;
+  logic [9:0]  clear_high;
+  logic        clear_start;
+  logic        clear_write;
+  logic        clear_merge;
+  logic        port_busy;
+  logic        park;
+  logic        direct;
+  logic        drain;
+  logic        drain_entry;
 
   assign write_edge = phase & !sweep_active;
-  assign scan_go = write_edge & scan_pending & !buffer_full;
-  assign park = scan_go & complete_write & !(scan_clear & (complete_row == scan_row));
-  assign direct = write_edge & complete_write & !scan_go;
-  assign drain = write_edge & !scan_go & !complete_write & (|buffer_valid);
+  assign clear_write = write_edge & clear_active;
+  assign mark_go = write_edge & !clear_active & mark_queued[0] & buffer_empty & !reest_valid;
+  assign scan_clear_go = write_edge & !clear_active & !mark_queued[0] & scan_pending & scan_clear & buffer_empty;
+  assign scan_read_go = write_edge & !clear_active & !mark_queued[0] & scan_pending & !scan_clear & !buffer_full;
+  assign clear_start = mark_go | scan_clear_go;
+  assign port_busy = clear_write | clear_start | scan_read_go;
+  assign clear_merge = clear_write & complete_write & (complete_row == clear_row);
+  assign park = port_busy & complete_write & !clear_merge;
+  assign direct = write_edge & complete_write & !port_busy;
+  assign drain = write_edge & !port_busy & !complete_write & !buffer_empty;
   assign drain_entry = !buffer_valid[0];
 
-  // macro port
+  // A sweep stops a clear between its edges. The clear starts again afterwards, unless
+  // the sweep is that of its bearer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_active <= 1'b0;
+    end else if (clear_start) begin
+      clear_active <= 1'b1;
+    end else if (clear_write || (reest_valid && clear_row[7:3] == reest_bearer)) begin
+      clear_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mark_go) begin
+      clear_row <= mark_queue_row[0];
+      clear_low <= {mark_queue_bit[0], bank_id};
+      clear_high <= {1'b0, mark_queue_bit[0], bank_id} + 10'd1;
+    end else if (scan_clear_go) begin
+      clear_row <= scan_row;
+      clear_low <= scan_low;
+      clear_high <= scan_high;
+    end
+  end
+
+  // Bit j of the row holds SN offset 8j + bank_id in its block of 512.
+  logic [6:0] first_bit;
+  logic [6:0] end_bit;
+
+  assign first_bit = 7'(({1'b0, clear_low} + 10'd7 - {7'd0, bank_id}) >> 3);
+  assign end_bit = 7'((clear_high + 10'd7 - {7'd0, bank_id}) >> 3);
+
+  always_comb begin
+    for (int j = 0; j < 64; j++) begin
+      clear_mask[j] = (7'(j) >= first_bit) & (7'(j) < end_bit);
+    end
+  end
+
+  assign clear_now = clear_write;
+
+  // Rows 4 to 7 of a bearer hold the poll marks of the window, where a one means no
+  // poll, so the sweep writes them with ones.
   always_comb begin
     ce = 1'b0;
     we = 1'b0;
@@ -94,11 +217,19 @@ module bmp_port (
       ce = 1'b1;
       we = 1'b1;
       addr = sweep_index;
+      wdata = {64{sweep_index[2]}};
     end else if (!phase) begin
       ce = issue_read;
-    end else if (scan_go) begin
+    end else if (clear_active) begin
       ce = 1'b1;
-      we = scan_clear;
+      we = 1'b1;
+      addr = clear_row;
+      wdata = (clear_merge ? complete_data : clear_data) & ~clear_mask;
+    end else if (mark_go) begin
+      ce = 1'b1;
+      addr = mark_queue_row[0];
+    end else if (scan_clear_go || scan_read_go) begin
+      ce = 1'b1;
       addr = scan_row;
     end else if (complete_write) begin
       ce = 1'b1;
@@ -114,16 +245,16 @@ module bmp_port (
   end
 
   // Keep one entry per row. A parked row replaces an older entry of the same row, and a
-  // direct write or a clear cancels it.
+  // direct write or a clear's write cancels it.
   logic [1:0] match_complete;
-  logic [1:0] match_scan;
+  logic [1:0] match_clear;
   logic [1:0] match_bearer;
   logic [1:0] park_select;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       match_complete[k] = buffer_valid[k] & (buffer_row[k] == complete_row);
-      match_scan[k] = buffer_valid[k] & (buffer_row[k] == scan_row);
+      match_clear[k] = buffer_valid[k] & (buffer_row[k] == clear_row);
       match_bearer[k] = buffer_row[k][7:3] == reest_bearer;
     end
 
@@ -143,7 +274,7 @@ module bmp_port (
       for (int k = 0; k < 2; k++) begin
         if (park && park_select[k]) begin
           buffer_valid[k] <= 1'b1;
-        end else if (scan_go && scan_clear && match_scan[k]) begin
+        end else if (clear_write && match_clear[k]) begin
           buffer_valid[k] <= 1'b0;
         end else if (direct && match_complete[k]) begin
           buffer_valid[k] <= 1'b0;
@@ -166,9 +297,11 @@ module bmp_port (
   end
 
   // Register the row read at the last edge, and take a buffered copy where one exists,
-  // because the buffer holds rows newer than the macro.
-  logic [7:0] read_row;
-  logic [1:0] match_read;
+  // because the buffer holds rows newer than the macro. A row read before a clear's
+  // write loses the cleared bits as it is registered.
+  logic [7:0]  read_row;
+  logic [1:0]  match_read;
+  logic [63:0] read_mask;
 
   always_ff @(posedge clk) begin
     read_row <= addr;
@@ -178,23 +311,48 @@ module bmp_port (
     for (int k = 0; k < 2; k++) begin
       match_read[k] = buffer_valid[k] & (buffer_row[k] == read_row);
     end
+    read_mask = (clear_write && read_row == clear_row) ? clear_mask : '0;
   end
 
-  always_ff @(posedge clk) begin
+  logic [63:0] row_next;
+
+  always_comb begin
     if (match_read[0]) begin
-      row_data <= buffer_data[0];
+      row_next = buffer_data[0] & ~read_mask;
     end else if (match_read[1]) begin
-      row_data <= buffer_data[1];
+      row_next = buffer_data[1] & ~read_mask;
     end else begin
-      row_data <= rdata;
+      row_next = rdata & ~read_mask;
     end
   end
 
-  // When a scanner operation waits on a full buffer, skip one issue pair so that the
-  // pair's write edge drains an entry.
+  always_ff @(posedge clk) begin
+    row_data <= row_next;
+  end
+
+  // Keep the row a clear has read, because a sweep can come between its two edges.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_reading <= 1'b0;
+    end else begin
+      clear_reading <= clear_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_reading) begin
+      clear_data <= row_next;
+    end
+  end
+
+  // When an operation waits on the buffer, skip one issue pair so that the pair's write
+  // edge drains an entry. Skip while a mark waits, so that marks never overrun the queue.
+  logic op_blocked;
   logic skipped;
 
-  assign skip = scan_pending & buffer_full & !skipped;
+  assign op_blocked = !clear_active & ((mark_queued[0] | (scan_pending & scan_clear)) ? !buffer_empty
+                                                                                          : (scan_pending & buffer_full));
+  assign skip = (op_blocked & !skipped) | mark_queued[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,7 +362,7 @@ module bmp_port (
     end
   end
 
-  // answer a clear the cycle after its edge, a read once its row is registered
+  // answer a scanner operation once its row is registered
   logic scan_read;
 
   always_ff @(posedge clk) begin
@@ -212,9 +370,13 @@ module bmp_port (
       scan_read <= 1'b0;
       rsp_valid <= 1'b0;
     end else begin
-      scan_read <= scan_go & !scan_clear;
-      rsp_valid <= scan_read | (scan_go & scan_clear);
+      scan_read <= scan_read_go | scan_clear_go;
+      rsp_valid <= scan_read;
     end
   end
+
+  // checks
+  mark_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(mark_valid && (&mark_queued) && !mark_go));
 
 endmodule

@@ -26,6 +26,8 @@ module rlcrx_bank
   input  logic                bmp_req_valid,
   input  logic                bmp_req_clear,
   input  logic [7:0]          bmp_req_row,
+  input  logic [8:0]          bmp_req_low,
+  input  logic [9:0]          bmp_req_high,
   output logic                bmp_rsp_valid,
   output logic [63:0]         bmp_rsp_data,
 
@@ -91,6 +93,8 @@ module rlcrx_bank
   logic        bmp_req_valid_q;
   logic        bmp_req_clear_q;
   logic [7:0]  bmp_req_row_q;
+  logic [8:0]  bmp_req_low_q;
+  logic [9:0]  bmp_req_high_q;
   logic        gap_req_valid_q;
   logic [4:0]  gap_req_bearer_q;
   logic [11:3] gap_req_sn_q;
@@ -126,6 +130,8 @@ module rlcrx_bank
     rxn_sn_q <= rxn_sn;
     bmp_req_clear_q <= bmp_req_clear;
     bmp_req_row_q <= bmp_req_row;
+    bmp_req_low_q <= bmp_req_low;
+    bmp_req_high_q <= bmp_req_high;
     gap_req_bearer_q <= gap_req_bearer;
     gap_req_sn_q <= gap_req_sn[11:3];
     reest_bearer_q <= reest_bearer;
@@ -181,6 +187,12 @@ module rlcrx_bank
   logic [63:0]                bmp_write_data;
   logic [63:0]                bmp_row;
   logic                       bmp_skip;
+  logic                       bmp_clear_now;
+  logic [7:0]                 bmp_clear_row;
+  logic [63:0]                bmp_clear_mask;
+  logic                       mark_valid;
+  logic [7:0]                 mark_row;
+  logic [5:0]                 mark_bit;
   logic                       dlv_push;
   logic [DLV_BITS-1:0]        dlv_push_desc;
   logic                       dlv_room;
@@ -220,6 +232,12 @@ module rlcrx_bank
     .bmp_write_data (bmp_write_data),
     .bmp_row        (bmp_row),
     .bmp_skip       (bmp_skip),
+    .bmp_clear_now  (bmp_clear_now),
+    .bmp_clear_row  (bmp_clear_row),
+    .bmp_clear_mask (bmp_clear_mask),
+    .mark_valid     (mark_valid),
+    .mark_row       (mark_row),
+    .mark_bit       (mark_bit),
     .mirror_bearer  (mirror_bearer),
     .mirror_rx_next (mirror_rx_next),
     .bank_id        (bank_id_q),
@@ -267,6 +285,7 @@ module rlcrx_bank
   bmp_port u_bmp_port (
     .clk            (clk),
     .rst_n          (func_rst_n),
+    .bank_id        (bank_id_q),
     .phase          (phase),
     .sweep_active   (sweep_active),
     .sweep_index    (sweep_index),
@@ -277,9 +296,17 @@ module rlcrx_bank
     .complete_data  (bmp_write_data),
     .row_data       (bmp_row),
     .skip           (bmp_skip),
+    .mark_valid     (mark_valid),
+    .mark_row       (mark_row),
+    .mark_bit       (mark_bit),
+    .clear_now      (bmp_clear_now),
+    .clear_row      (bmp_clear_row),
+    .clear_mask     (bmp_clear_mask),
     .req_valid      (bmp_req_valid_q),
     .req_clear      (bmp_req_clear_q),
     .req_row        (bmp_req_row_q),
+    .req_low        (bmp_req_low_q),
+    .req_high       (bmp_req_high_q),
     .rsp_valid      (bmp_rsp_valid),
     .reest_valid    (reest_valid_q),
     .reest_bearer   (reest_bearer_q),

@@ -34,6 +34,12 @@ module slot_pipe
   output logic [63:0]                bmp_write_data,
   input  logic [63:0]                bmp_row,
   input  logic                       bmp_skip,
+  input  logic                       bmp_clear_now,
+  input  logic [7:0]                 bmp_clear_row,
+  input  logic [63:0]                bmp_clear_mask,
+  output logic                       mark_valid,
+  output logic [7:0]                 mark_row,
+  output logic [5:0]                 mark_bit,
 
   // window mirror
   output logic [4:0]                 mirror_bearer,
@@ -290,6 +296,14 @@ module slot_pipe
     .covered      (merged_covered)
   );
 
+  // Drop the bits that a bitmap clear writes now from the rows in flight, because they
+  // were read before it.
+  logic [63:0] lookup_clear;
+  logic [63:0] merge_clear;
+
+  assign lookup_clear = (bmp_clear_now && lookup_row == bmp_clear_row) ? bmp_clear_mask : '0;
+  assign merge_clear = (bmp_clear_now && merge_row == bmp_clear_row) ? bmp_clear_mask : '0;
+
   // M2 register
   logic        merge_whole;
   logic        merge_poll;
@@ -328,7 +342,7 @@ module slot_pipe
     merge_base <= check_base;
     merge_length <= check_length;
     merge_tag <= view_tag;
-    merge_row_bits <= view_row;
+    merge_row_bits <= view_row & ~lookup_clear;
   end
 
   // M2 decisions
@@ -380,7 +394,7 @@ module slot_pipe
   always_ff @(posedge clk) begin
     forward_tag <= slot_write ? tag_new : merge_tag;
     forward_intervals <= intervals_write ? merged_intervals : kept_intervals;
-    forward_row <= row_new;
+    forward_row <= row_new & ~merge_clear;
   end
 
   // tag and interval macro ports
@@ -417,6 +431,13 @@ module slot_pipe
   assign bmp_write = accept & complete;
   assign bmp_write_row = merge_row;
   assign bmp_write_data = row_new;
+
+  // Mark the poll of a placed segment, or of one dropped for its slot or intervals, in
+  // the row of SN + 2048, which lies outside the window.
+  assign mark_valid = merge_valid & merge_poll & (placed | merge_conflict |
+                      (!merge_window_drop & !merge_dup_drop & overflow));
+  assign mark_row = {merge_bearer, !merge_sn[11], merge_sn[10:9]};
+  assign mark_bit = merge_sn[8:3];
 
   // delivery
   assign dlv_push = accept & complete;

@@ -39,6 +39,8 @@ module win_scan
   output logic                        bmp_req_valid,
   output logic                        bmp_req_clear,
   output logic [7:0]                  bmp_req_row,
+  output logic [8:0]                  bmp_req_low,
+  output logic [9:0]                  bmp_req_high,
   input  logic [BANKS-1:0]            bmp_rsp_valid,
   input  logic [BANKS-1:0][63:0]      bmp_rsp_data,
 
@@ -106,14 +108,9 @@ module win_scan
 
   // bearer state words
   typedef struct packed {
-    logic        poll_between;
     logic        reassembly_running;
     logic        prohibit_running;
     logic        status_wanted;
-    logic [11:0] poll_high_sn;
-    logic        poll_high_valid;
-    logic [11:0] poll_low_sn;
-    logic        poll_low_valid;
     logic [11:0] highest_status;
   } state_word_t;
 
@@ -127,7 +124,6 @@ module win_scan
 
   typedef enum logic [2:0] {
     OP_SWEEP,
-    OP_POLL,
     OP_TRIGGER,
     OP_SENT,
     OP_START,
@@ -150,9 +146,11 @@ module win_scan
     SCAN_WAIT,
     SCAN_SEARCH,
     SCAN_RESULT,
+    SCAN_TWIN,
+    SCAN_TWIN_WAIT,
+    SCAN_TWIN_SEARCH,
+    SCAN_TWIN_CHECK,
     SCAN_BROADCAST,
-    SCAN_CLEAR,
-    SCAN_CLEAR_WAIT,
     SCAN_END,
     SCAN_FINISH,
     SCAN_REEST
@@ -210,7 +208,6 @@ module win_scan
 
   logic [BEARERS-1:0]     next_request;
   logic [BEARERS-1:0]     high_request;
-  logic [BEARERS-1:0]     highest_ahead;
   logic [BEARERS-1:0]     hole_state;
   logic [BEARERS-1:0]     dirty;
   logic [BEARERS-1:0]     urgent;
@@ -227,8 +224,14 @@ module win_scan
   logic [11:0]            job_result;
   logic [2:0]             job_block;
   logic [8:0]             job_low;
-  logic [2:0]             clear_block;
-  logic [2:0]             clear_left;
+  logic [11:0]            job_highest;
+  logic [11:0]            job_start;
+  logic [2:0]             twin_step;
+  logic                   twin_found;
+  logic                   twin_passed;
+  logic                   twin_last;
+  logic                   twin_judged;
+  logic [8:0]             twin_judge_low;
   logic [4:0]             round_robin;
 
   logic                   guard_active;
@@ -371,127 +374,39 @@ module win_scan
     end
   end
 
-  // Poll entries
+  // Polls
 
-  // A poll on a segment that the bank discarded triggers a report at once. The
-  // poll of a placed segment, or of one dropped for a slot conflict or an interval
-  // overflow, takes an entry and is judged by its SN. An entry whose poll lies at
-  // or above RX_Highest_Status stays held until RX_Highest_Status passes it or
-  // RX_Next leaves it behind. A poll that finds every entry taken spills to a flag
-  // of its bearer.
-  localparam int POLLS = 12;
-  localparam int POLL_BITS = $clog2(POLLS);
-
-  logic [POLLS-1:0]       poll_used;
-  logic [POLLS-1:0]       poll_held;
-  logic [4:0]             poll_entry_bearer [POLLS];
-  logic [11:0]            poll_entry_sn [POLLS];
-  logic [BEARERS-1:0]     poll_spill;
-  logic [BANKS-1:0]       poll_kept;
+  // A poll on a segment that the bank discarded triggers a report at once, and so does
+  // the poll of a kept segment below RX_Highest_Status. The bank marks every other kept
+  // poll in its bitmap, and the scans find the marks as RX_Highest_Status passes them.
+  // A segment dropped for a slot conflict or an interval overflow is kept.
+  //
+  // A kept SN lies in [RX_Next, RX_Next + 2048), because an SN below RX_Next is
+  // received and its segment a duplicate, and the copy of RX_Highest_Status never lies
+  // below RX_Next, so SN x lies below it exactly when it is 1 to 2048 above x.
+  logic [11:0]            status_high [BEARERS];
   logic [BEARERS-1:0]     poll_now;
-  logic [POLLS-1:0]       poll_load;
-  logic [2:0]             poll_bank [POLLS];
-  logic [BEARERS-1:0]     poll_lost;
-  logic [POLLS-1:0]       poll_release;
-  logic [POLLS-1:0]       poll_hold;
-  logic [POLLS-1:0]       poll_passed;
-  logic [POLLS-1:0]       poll_flight;
-  logic [BEARERS-1:0]     spill_take;
-  logic [POLLS-1:0]       poll_ready;
-  logic                   poll_any;
-  logic [POLL_BITS-1:0]   poll_first;
-  logic [POLL_BITS-1:0]   poll_index;
-  logic                   poll_spilled;
-  logic [11:0]            poll_sn;
-  logic                   poll_done;
 
-  // sort the verdicts that carry a poll
   always_comb begin
-    poll_kept = '0;
     poll_now = '0;
     for (int k = 0; k < BANKS; k++) begin
-      if (verdict_valid_q[k] && verdict_poll_q[k]) begin
-        if (verdict_placed_q[k] || verdict_conflict_q[k]) begin
-          poll_kept[k] = 1'b1;
-        end else begin
-          poll_now = poll_now | bit_of(verdict_bearer_q[k]);
-        end
+      logic [4:0]  bearer;
+      logic [11:0] lead;
+      logic        kept;
+
+      bearer = verdict_bearer_q[k];
+      lead = pick(status_high, bit_of(bearer)) - {verdict_sn_q[k], 3'(k)};
+      kept = verdict_placed_q[k] | verdict_conflict_q[k];
+      if (verdict_valid_q[k] && verdict_poll_q[k] && (!kept || (lead != 12'd0 && lead <= 12'd2048))) begin
+        poll_now = poll_now | bit_of(bearer);
       end
     end
   end
 
-  // Give the n-th kept poll, in bank order, the n-th free entry. Ranks are counted
-  // side by side to keep the allocation shallow.
-  always_comb begin
-    logic [3:0] kept_rank [BANKS];
-    logic [4:0] free_rank [POLLS];
-    logic [3:0] kept_count;
-    logic [4:0] free_count;
-
-    kept_count = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      kept_rank[k] = kept_count;
-      kept_count = kept_count + 4'(poll_kept[k]);
-    end
-    free_count = '0;
-    for (int e = 0; e < POLLS; e++) begin
-      free_rank[e] = free_count;
-      free_count = free_count + {4'd0, !poll_used[e]};
-    end
-
-    poll_load = '0;
-    for (int e = 0; e < POLLS; e++) begin
-      poll_bank[e] = '0;
-      for (int k = 0; k < BANKS; k++) begin
-        if (!poll_used[e] && poll_kept[k] && free_rank[e] == 5'(kept_rank[k])) begin
-          poll_load[e] = 1'b1;
-          poll_bank[e] = 3'(k);
-        end
-      end
-    end
-
-    poll_lost = '0;
-    for (int k = 0; k < BANKS; k++) begin
-      if (poll_kept[k] && 5'(kept_rank[k]) >= free_count) begin
-        poll_lost = poll_lost | bit_of(verdict_bearer_q[k]);
-      end
-    end
-  end
-
-  // offer the first poll not yet judged to the operations
-  always_comb begin
-    poll_ready = poll_used & ~poll_held & ~poll_flight;
-    poll_any = |poll_ready;
-    poll_first = '0;
-    for (int e = POLLS - 1; e >= 0; e--) begin
-      if (poll_ready[e]) begin
-        poll_first = POLL_BITS'(e);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      poll_used <= '0;
-      poll_held <= '0;
-      poll_spill <= '0;
-    end else begin
-      poll_used <= (poll_used & ~poll_release) | poll_load;
-      poll_held <= (poll_held & ~poll_release) | poll_hold;
-      poll_spill <= (poll_spill & ~spill_take) | poll_lost;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < POLLS; e++) begin
-      if (poll_load[e]) begin
-        poll_entry_bearer[e] <= verdict_bearer_q[poll_bank[e]];
-        poll_entry_sn[e] <= {verdict_sn_q[poll_bank[e]], poll_bank[e]};
-      end
-    end
-  end
-
-  assign poll_sn = poll_entry_sn[poll_index];
+  // RX_Highest_Status lies above RX_Next
+  function automatic logic ahead_of(input logic [4:0] bearer);
+    return pick(status_high, bit_of(bearer)) != pick(rx_next, bit_of(bearer));
+  endfunction
 
   // Completions
 
@@ -507,7 +422,7 @@ module win_scan
       if (cmp_valid[p] && cmp_sn[p] == pick(rx_next, bit_of(cmp_bearer[p]))) begin
         next_hit = next_hit | bit_of(cmp_bearer[p]);
       end
-      if (cmp_valid[p] && |(highest_ahead & bit_of(cmp_bearer[p]))) begin
+      if (cmp_valid[p] && ahead_of(cmp_bearer[p])) begin
         high_hit = high_hit | bit_of(cmp_bearer[p]);
       end
       if (cmp_valid[p] && cmp_bearer[p] == job_bearer) begin
@@ -697,9 +612,6 @@ module win_scan
     end else if (|trigger_request) begin
       issue_kind = OP_TRIGGER;
       issue_bearer = first_of(trigger_request);
-    end else if (poll_any || (|poll_spill)) begin
-      issue_kind = OP_POLL;
-      issue_bearer = poll_any ? poll_entry_bearer[poll_first] : first_of(poll_spill);
     end else if (urgent_valid && !sweep_turn) begin
       issue_bearer = urgent_bearer;
       urgent_issue = 1'b1;
@@ -779,7 +691,7 @@ module win_scan
     look_rx_next <= port_next;
     look_span <= pick(rx_next_highest, port_select) - port_next;
     look_hole <= |(hole_state & port_select);
-    look_ahead <= |(highest_ahead & port_select);
+    look_ahead <= pick(status_high, port_select) != port_next;
     look_known <= known(op_bearer);
   end
 
@@ -797,14 +709,12 @@ module win_scan
   logic [11:0]            go_highest;
   logic                   trigger_now;
   logic [11:0]            start_sn;
+  logic [11:0]            start_highest;
   logic                   expiry_take;
   logic                   restart_ask;
-  logic                   ahead_write;
-  logic                   ahead_value;
   logic                   can_go;
   logic                   expiry_busy;
   logic                   expiry_cancel;
-  logic                   poll_keep;
 
   assign can_go = ~stat_busy & ~stat_go_valid;
   assign expiry_busy = (expiry_valid & (expiry_bearer == op_bearer))
@@ -812,13 +722,9 @@ module win_scan
                      | ((scan_state != SCAN_IDLE) & (job_kind == JOB_EXPIRY) & (job_bearer == op_bearer));
 
   always_comb begin
-    logic [11:0] highest_offset;
     logic [11:0] highest_now;
     logic [11:0] highest_new;
     logic [11:0] trigger_offset;
-    logic [11:0] poll_offset;
-    logic [11:0] low_offset;
-    logic [11:0] high_offset;
     logic [11:0] query_offset;
     logic [11:0] result_offset;
     logic [11:0] highest_raw;
@@ -829,31 +735,17 @@ module win_scan
     logic        stop;
     logic        start;
     logic        running;
-    logic        release_low;
-    logic        release_high;
-    logic [11:0] entry_offset;
-    logic        entry_release;
 
     state_next = state_now;
     timer_next = timer_now;
     passed = 1'b0;
-    low_offset = '0;
-    high_offset = '0;
     stop = 1'b0;
     start = 1'b0;
     running = 1'b0;
-    release_low = 1'b0;
-    release_high = 1'b0;
-    entry_offset = '0;
-    entry_release = 1'b0;
-    poll_keep = 1'b0;
-    poll_passed = '0;
     trigger_now = 1'b0;
     expiry_take = 1'b0;
     expiry_cancel = 1'b0;
     restart_ask = 1'b0;
-    ahead_write = 1'b0;
-    ahead_value = 1'b0;
     highest_new = state_now.highest_status;
 
     // Clamp a stale RX_Highest_Status to RX_Next. Until the scan that moved RX_Next
@@ -861,11 +753,9 @@ module win_scan
     highest_raw = above(state_now.highest_status, look_rx_next);
     highest_below = below(highest_raw, look_ahead);
     highest_now = highest_below ? look_rx_next : state_now.highest_status;
-    highest_offset = highest_below ? 12'd0 : highest_raw;
     restart_span = highest_below ? look_span : look_span - highest_raw;
     trigger_offset = above(timer_now.status_trigger, look_rx_next);
     rx_next_highest_now = look_rx_next + look_span;
-    poll_offset = above(poll_sn, look_rx_next);
     query_offset = above(stat_sn, look_rx_next);
     result_offset = above(job_result, look_rx_next);
 
@@ -874,6 +764,8 @@ module win_scan
          | ((trigger_offset == 12'd1) & ~look_hole & look_known)
          | below(trigger_offset, 1'b1);
     start = (look_span > 12'd1) | ((look_span == 12'd1) & look_hole);
+
+    start_highest = highest_now;
 
     // Choose the scan start point. RX_Next_Status_Trigger can stand at the window
     // end, and a walk position of the builder never does.
@@ -922,30 +814,6 @@ module win_scan
         end
       end
 
-      OP_POLL: begin
-        low_offset = above(state_now.poll_low_sn, look_rx_next);
-        high_offset = above(state_now.poll_high_sn, look_rx_next);
-        if (poll_spilled) begin
-          // The SN of a spilled poll is not kept, so report now and defer as if a
-          // poll lay on every SN from RX_Highest_Status to RX_Next_Highest - 1.
-          trigger_now = 1'b1;
-          if (look_span > highest_offset) begin
-            state_next.poll_low_valid = 1'b1;
-            state_next.poll_low_sn = highest_now;
-            state_next.poll_between = 1'b1;
-            if (!state_now.poll_high_valid || high_offset < look_span - 12'd1) begin
-              state_next.poll_high_valid = 1'b1;
-              state_next.poll_high_sn = rx_next_highest_now - 12'd1;
-            end
-          end
-        end else if (poll_offset[11] || poll_offset < highest_offset) begin
-          // trigger at once outside the window or below RX_Highest_Status
-          trigger_now = 1'b1;
-        end else begin
-          poll_keep = 1'b1;
-        end
-      end
-
       OP_TRIGGER: begin
         trigger_now = 1'b1;
       end
@@ -958,54 +826,15 @@ module win_scan
       OP_END: begin
         // new RX_Highest_Status; after a scan from RX_Next it is kept unless RX_Next passed it
         passed = highest_below | (state_now.highest_status == job_base);
-        if (job_kind != JOB_NEXT) begin
+        if (job_kind != JOB_NEXT || passed) begin
           highest_new = job_result;
-          ahead_value = result_offset != 12'd0;
-        end else if (passed) begin
-          highest_new = job_result;
-          ahead_value = 1'b0;
         end else begin
           highest_new = state_now.highest_status;
-          ahead_value = highest_raw != 12'd0;
         end
         state_next.highest_status = highest_new;
-        ahead_write = 1'b1;
 
-        // Release deferred polls, comparing with both candidates at once. Once the
-        // lowest is passed, the highest becomes the lowest, or the new
-        // RX_Highest_Status stands in for the polls between the two.
-        low_offset = above(state_now.poll_low_sn, look_rx_next);
-        high_offset = above(state_now.poll_high_sn, look_rx_next);
-        if (job_kind != JOB_NEXT) begin
-          release_low = low_offset < result_offset;
-          release_high = high_offset < result_offset;
-        end else begin
-          release_low = ~passed & (low_offset < highest_raw);
-          release_high = ~passed & (high_offset < highest_raw);
-        end
-        release_low = state_now.poll_low_valid & (low_offset[11] | release_low);
-        release_high = state_now.poll_high_valid & (high_offset[11] | release_high);
-        if (release_low && state_now.poll_high_valid && !release_high) begin
-          state_next.poll_low_sn = state_now.poll_between ? highest_new : state_now.poll_high_sn;
-          state_next.poll_high_valid = state_now.poll_between;
-        end else if (release_low || release_high) begin
-          state_next.poll_low_valid = 1'b0;
-          state_next.poll_high_valid = 1'b0;
-          state_next.poll_between = 1'b0;
-        end
-
-        // release the held entries of the bearer that RX_Highest_Status passed
-        for (int e = 0; e < POLLS; e++) begin
-          entry_offset = above(poll_entry_sn[e], look_rx_next);
-          if (job_kind != JOB_NEXT) begin
-            entry_release = entry_offset < result_offset;
-          end else begin
-            entry_release = ~passed & (entry_offset < highest_raw);
-          end
-          poll_passed[e] = poll_held[e] & (poll_entry_bearer[e] == op_bearer)
-                         & (entry_offset[11] | entry_release);
-        end
-        trigger_now = release_low | release_high | (|poll_passed);
+        // report a deferred poll that the scan found passed
+        trigger_now = twin_found;
 
         // t-Reassembly expiry: restart and report
         if (job_kind == JOB_EXPIRY) begin
@@ -1042,7 +871,6 @@ module win_scan
       OP_REEST: begin
         state_next = '0;
         timer_next = '0;
-        ahead_write = 1'b1;
       end
 
       default: begin
@@ -1109,34 +937,6 @@ module win_scan
   assign idle_free = (scan_state == SCAN_IDLE) & ~reest_pending & ~stat_pending;
   assign expiry_settle = expiry_valid & ~restart_valid & ~expiry_settled & next_request[expiry_bearer];
   assign expiry_ready = expiry_valid & ~restart_valid & ~expiry_settle;
-
-  assign poll_done = op_d & (op_kind == OP_POLL);
-
-  // Note the entry or spill an issued poll operation takes. A re-establishment
-  // drops the polls of its bearer.
-  always_ff @(posedge clk) begin
-    if (op_issue && issue_kind == OP_POLL) begin
-      poll_index <= poll_first;
-      poll_spilled <= ~poll_any;
-    end
-  end
-
-  always_comb begin
-    spill_take = '0;
-    if (op_issue && issue_kind == OP_POLL && !poll_any) begin
-      spill_take = bit_of(issue_bearer);
-    end
-    if (op_d && op_kind == OP_REEST) begin
-      spill_take = spill_take | bit_of(op_bearer);
-    end
-    for (int e = 0; e < POLLS; e++) begin
-      poll_flight[e] = (op_b | op_c | op_d) & (op_kind == OP_POLL) & ~poll_spilled & (poll_index == POLL_BITS'(e));
-      poll_hold[e] = poll_done & ~poll_spilled & (poll_index == POLL_BITS'(e)) & poll_keep;
-      poll_release[e] = (poll_done & ~poll_spilled & (poll_index == POLL_BITS'(e)) & ~poll_keep)
-                      | (op_d & (op_kind == OP_END) & poll_passed[e])
-                      | (op_d & (op_kind == OP_REEST) & (poll_entry_bearer[e] == op_bearer));
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1253,7 +1053,7 @@ module win_scan
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       row_valid <= '0;
-    end else if (scan_state == SCAN_READ || scan_state == SCAN_CLEAR) begin
+    end else if (scan_state == SCAN_READ || scan_state == SCAN_TWIN) begin
       row_valid <= '0;
     end else begin
       row_valid <= row_valid | bmp_rsp_valid;
@@ -1377,12 +1177,41 @@ module win_scan
             scan_state <= SCAN_FINISH;
           end else if (!result_found) begin
             scan_state <= SCAN_READ;
-          end else if (job_kind != JOB_NEXT) begin
+          end else if (job_kind == JOB_EXPIRY) begin
             scan_state <= SCAN_END;
-          end else if ({job_block, result_offset} == job_base) begin
+          end else if ({job_block, result_offset} != job_start) begin
+            scan_state <= SCAN_TWIN;
+          end else if (job_kind == JOB_NEXT) begin
             scan_state <= SCAN_FINISH;
           end else begin
+            scan_state <= SCAN_END;
+          end
+        end
+
+        // Read the poll marks of the SNs passed, one block a turn. A scan that moves
+        // RX_Next also clears the marks it passed, because they become the received
+        // bits of SNs at the window end once the banks have the new RX_Next.
+        SCAN_TWIN: begin
+          scan_state <= SCAN_TWIN_WAIT;
+        end
+
+        SCAN_TWIN_WAIT: begin
+          if (rows_ready) begin
+            scan_state <= SCAN_TWIN_SEARCH;
+          end
+        end
+
+        SCAN_TWIN_SEARCH: begin
+          scan_state <= SCAN_TWIN_CHECK;
+        end
+
+        SCAN_TWIN_CHECK: begin
+          if (!twin_last) begin
+            scan_state <= SCAN_TWIN;
+          end else if (job_kind == JOB_NEXT) begin
             scan_state <= SCAN_BROADCAST;
+          end else begin
+            scan_state <= SCAN_END;
           end
         end
 
@@ -1390,21 +1219,9 @@ module win_scan
           if (!guard_active) begin
             if (job_reest) begin
               scan_state <= SCAN_FINISH;
-            end else if (clear_left == 3'd0) begin
-              scan_state <= SCAN_END;
             end else begin
-              scan_state <= SCAN_CLEAR;
+              scan_state <= SCAN_END;
             end
-          end
-        end
-
-        SCAN_CLEAR: begin
-          scan_state <= SCAN_CLEAR_WAIT;
-        end
-
-        SCAN_CLEAR_WAIT: begin
-          if (rows_ready) begin
-            scan_state <= (clear_left == 3'd1) ? SCAN_END : SCAN_CLEAR;
           end
         end
 
@@ -1431,10 +1248,11 @@ module win_scan
     end
   end
 
-  // scan position, result and clearing
+  // scan position and result
   always_ff @(posedge clk) begin
     if (scan_state == SCAN_START && op_done) begin
       job_base <= look_rx_next;
+      job_highest <= start_highest;
       job_block <= start_sn[11:9];
       job_low <= low_in(start_sn[11:9], start_sn[8:0], look_rx_next);
     end
@@ -1445,8 +1263,6 @@ module win_scan
 
     if (scan_state == SCAN_RESULT) begin
       job_result <= {job_block, result_offset};
-      clear_block <= job_base[11:9];
-      clear_left <= job_block - job_base[11:9];
       if (!job_run && !result_found) begin
         job_block <= job_block + 3'd1;
         job_low <= low_in(job_block + 3'd1, 9'd0, job_base);
@@ -1455,9 +1271,42 @@ module win_scan
       end
     end
 
-    if (scan_state == SCAN_CLEAR_WAIT && rows_ready) begin
-      clear_block <= clear_block + 3'd1;
-      clear_left <= clear_left - 3'd1;
+    if (scan_state == SCAN_TWIN) begin
+      job_low <= twin_judge_low;
+    end
+  end
+
+  // Walk the blocks of the passed SNs from the scan's start to its result, a step a
+  // block. A scan from RX_Highest_Status judges every mark it passes, and a scan from
+  // RX_Next judges those from RX_Highest_Status as it found it, when it passes it.
+  logic [11:0] twin_end;
+  logic [2:0]  twin_last_step;
+  logic [2:0]  twin_judge_step;
+  logic [8:0]  twin_low;
+  logic [9:0]  twin_high;
+
+  assign job_start = (job_kind == JOB_NEXT) ? job_base : job_highest;
+  assign twin_end = job_result - 12'd1;
+  assign twin_last_step = twin_end[11:9] - job_start[11:9];
+  assign twin_judge_step = job_highest[11:9] - job_start[11:9];
+  assign twin_passed = above(job_highest, job_start) < above(job_result, job_start);
+  assign twin_last = twin_step == twin_last_step;
+  assign twin_judged = twin_passed & (twin_step >= twin_judge_step);
+  assign twin_judge_low = (twin_step == twin_judge_step) ? job_highest[8:0] : 9'd0;
+  assign twin_low = (twin_step == 3'd0) ? job_start[8:0] : 9'd0;
+  assign twin_high = twin_last ? {1'b0, twin_end[8:0]} + 10'd1 : 10'd512;
+
+  always_ff @(posedge clk) begin
+    if (scan_state == SCAN_RESULT) begin
+      twin_step <= '0;
+      twin_found <= 1'b0;
+    end
+
+    if (scan_state == SCAN_TWIN_CHECK) begin
+      twin_step <= twin_step + 3'd1;
+      if (twin_judged && search_found && {1'b0, search_offset} < twin_high) begin
+        twin_found <= 1'b1;
+      end
     end
   end
 
@@ -1466,14 +1315,18 @@ module win_scan
     if (!rst_n) begin
       bmp_req_valid <= 1'b0;
     end else begin
-      bmp_req_valid <= (scan_state == SCAN_READ) | (scan_state == SCAN_CLEAR);
+      bmp_req_valid <= (scan_state == SCAN_READ) | (scan_state == SCAN_TWIN);
     end
   end
 
   always_ff @(posedge clk) begin
-    bmp_req_clear <= scan_state == SCAN_CLEAR;
-    bmp_req_row <= {job_bearer, (scan_state == SCAN_CLEAR) ? clear_block : job_block};
+    bmp_req_clear <= (scan_state == SCAN_TWIN) & (job_kind == JOB_NEXT);
+    bmp_req_row <= {job_bearer, (scan_state == SCAN_TWIN) ? job_start[11:9] + twin_step + 3'd4 : job_block};
   end
+
+  // The clear range is stable from the request until the scan moves on.
+  assign bmp_req_low = twin_low;
+  assign bmp_req_high = twin_high;
 
   // block answers for the builder
   always_ff @(posedge clk) begin
@@ -1540,6 +1393,18 @@ module win_scan
   assign next_bearer = init_active ? init_index : job_bearer;
   assign next_value = init_active ? 12'd0 : job_result;
 
+  // Copy of RX_Highest_Status for the poll verdicts and the completions. The broadcast
+  // that moves RX_Next past it raises it at once, so it never lies below RX_Next, and
+  // the end of a scan and a re-establishment write it with the bearer's word.
+  logic        status_write;
+  logic [4:0]  status_bearer;
+  logic [11:0] status_value;
+
+  assign status_write = init_active | (broadcast & ~job_reest & twin_passed)
+                      | (op_d & ((op_kind == OP_END) | (op_kind == OP_REEST)));
+  assign status_bearer = init_active ? init_index : (broadcast ? job_bearer : op_bearer);
+  assign status_value = init_active ? 12'd0 : (broadcast ? job_result : state_next.highest_status);
+
   // RX_Next_Highest, cleared by the sweep and re-establishment
   logic        highest_clear;
   logic [4:0]  highest_clear_bearer;
@@ -1555,6 +1420,8 @@ module win_scan
     logic highest_zero;
     logic [11:0] next_q;
     logic [11:0] highest_q;
+    logic        status_clk;
+    logic [11:0] status_q;
 
     assign next_enable = next_write & (next_bearer == 5'(i));
     assign highest_zero = highest_clear & (highest_clear_bearer == 5'(i));
@@ -1584,6 +1451,19 @@ module win_scan
 
     assign rx_next[i] = next_q;
     assign rx_next_highest[i] = highest_q;
+
+    clk_gate u_status_gate (
+      .clk         (clk),
+      .enable      (status_write & (status_bearer == 5'(i))),
+      .test_enable (test_mode),
+      .gclk        (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
+      status_q <= status_value;
+    end
+
+    assign status_high[i] = status_q;
   end
 
   // per-bearer flags
@@ -1631,7 +1511,6 @@ module win_scan
     if (!rst_n) begin
       next_request <= '0;
       high_request <= '0;
-      highest_ahead <= '0;
       hole_state <= '0;
       dirty <= '0;
       urgent <= '0;
@@ -1639,10 +1518,6 @@ module win_scan
     end else begin
       next_request <= ((next_request & ~pick_next & ~settle_bit) | next_hit | requeue_next) & ~reest_bit;
       high_request <= ((high_request & ~pick_high) | high_hit | requeue_high) & ~reest_bit;
-
-      if (op_d && ahead_write) begin
-        highest_ahead[op_bearer] <= ahead_value;
-      end
 
       hole_state <= ((hole_state & ~hole_write) | (hole_value & hole_write)) & ~broadcast_bit & ~reest_bit;
 
@@ -1676,7 +1551,7 @@ module win_scan
       scan_idle <= 1'b0;
     end else begin
       scan_idle <= (scan_state == SCAN_IDLE) & ~|waiting & ~expiry_valid & ~stat_pending & ~reest_pending
-                 & ~restart_valid & ~sent_valid & ~|trigger_request & ~|report_owed & ~|(poll_used & ~poll_held) & ~|poll_spill;
+                 & ~restart_valid & ~sent_valid & ~|trigger_request & ~|report_owed;
     end
   end
 
