@@ -2105,15 +2105,17 @@ module rlcrx_tb;
     case (test_name)
       "inorder": names = '{"inorder_hole"};
       "window": names = '{"window_wrap", "window_highest", "window_old", "window_scan", "window_edges",
-                          "window_search", "window_jump_query", "window_jump_highest"};
+                          "window_search", "window_jump_query", "window_jump_highest", "window_poll_laps",
+                          "window_poll_full", "window_poll_spread"};
       "status": names = '{"status_budget", "status_reassembly", "status_hole", "status_poll", "status_ranges",
                           "status_rescan", "status_cut", "status_discard", "status_repeat", "status_deferred",
                           "status_restart", "status_restart_walk", "status_behind", "status_poll_many",
-                          "status_poll_between", "status_poll_pool", "status_poll_burst", "status_poll_bearers"};
+                          "status_poll_between", "status_poll_pool", "status_poll_burst", "status_poll_bearers",
+                          "status_poll_expiry"};
       "segments": names = '{"segments_overlap", "segments_conflict", "segments_checks", "segments_bounds",
                             "segments_intervals", "segments_gaps", "segments_covered", "segments_last_mark",
                             "segments_conflict_start"};
-      "reest": names = '{"reest_fifo", "reest_partial", "reest_scan", "reest_quiet", "reest_request"};
+      "reest": names = '{"reest_fifo", "reest_partial", "reest_scan", "reest_quiet", "reest_request", "reest_poll"};
       "bank0": names = '{"bank0_flood", "bank0_buffer", "bank0_holes", "bank0_expiry"};
       "backpressure": names = '{"backpressure_mix"};
       default: names = {};

@@ -140,11 +140,11 @@ module bmp_port (
   // only with the buffer empty, because each of its two edges can displace a completion.
   logic        write_edge;
   logic        clear_active;
-  logic        clear_reading;
-  logic [63:0] clear_data;
+  logic        clear_loaded;
   logic [8:0]  clear_low;
   logic [9:0]  clear_high;
   logic        clear_start;
+  logic        clear_again;
   logic        clear_write;
   logic        clear_merge;
   logic        port_busy;
@@ -154,20 +154,22 @@ module bmp_port (
   logic        drain_entry;
 
   assign write_edge = phase & !sweep_active;
-  assign clear_write = write_edge & clear_active;
+  assign clear_write = write_edge & clear_active & clear_loaded;
+  assign clear_again = write_edge & clear_active & !clear_loaded & buffer_empty;
   assign mark_go = write_edge & !clear_active & mark_queued[0] & buffer_empty & !reest_valid;
   assign scan_clear_go = write_edge & !clear_active & !mark_queued[0] & scan_pending & scan_clear & buffer_empty;
   assign scan_read_go = write_edge & !clear_active & !mark_queued[0] & scan_pending & !scan_clear & !buffer_full;
   assign clear_start = mark_go | scan_clear_go;
-  assign port_busy = clear_write | clear_start | scan_read_go;
+  assign port_busy = clear_write | clear_again | clear_start | scan_read_go;
   assign clear_merge = clear_write & complete_write & (complete_row == clear_row);
   assign park = port_busy & complete_write & !clear_merge;
   assign direct = write_edge & complete_write & !port_busy;
   assign drain = write_edge & !port_busy & !complete_write & !buffer_empty;
   assign drain_entry = !buffer_valid[0];
 
-  // A sweep stops a clear between its edges. The clear starts again afterwards, unless
-  // the sweep is that of its bearer.
+  // The registered row holds the clear's read until its write edge. A sweep between
+  // the two edges overwrites it, so the clear reads its row again afterwards, unless
+  // the sweep is that of its bearer, which cancels it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_active <= 1'b0;
@@ -175,6 +177,14 @@ module bmp_port (
       clear_active <= 1'b1;
     end else if (clear_write || (reest_valid && clear_row[7:3] == reest_bearer)) begin
       clear_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_loaded <= 1'b0;
+    end else begin
+      clear_loaded <= (clear_start | clear_again | (clear_loaded & !phase)) & !sweep_active;
     end
   end
 
@@ -190,18 +200,30 @@ module bmp_port (
     end
   end
 
-  // Bit j of the row holds SN offset 8j + bank_id in its block of 512.
+  // Bit j of the row holds SN offset 8j + bank_id in its block of 512. The mask takes
+  // the bits from first_bit up to end_bit, each bound decoded in two groups of three.
+  function automatic logic [63:0] below_bit(input logic [6:0] bound);
+    logic [7:0] group_below;
+    logic [7:0] group_at;
+    logic [7:0] member_below;
+    logic [63:0] bits;
+    for (int g = 0; g < 8; g++) begin
+      group_below[g] = 3'(g) < bound[5:3];
+      group_at[g] = 3'(g) == bound[5:3];
+      member_below[g] = 3'(g) < bound[2:0];
+    end
+    for (int j = 0; j < 64; j++) begin
+      bits[j] = bound[6] | group_below[j / 8] | (group_at[j / 8] & member_below[j % 8]);
+    end
+    return bits;
+  endfunction
+
   logic [6:0] first_bit;
   logic [6:0] end_bit;
 
-  assign first_bit = 7'(({1'b0, clear_low} + 10'd7 - {7'd0, bank_id}) >> 3);
-  assign end_bit = 7'((clear_high + 10'd7 - {7'd0, bank_id}) >> 3);
-
-  always_comb begin
-    for (int j = 0; j < 64; j++) begin
-      clear_mask[j] = (7'(j) >= first_bit) & (7'(j) < end_bit);
-    end
-  end
+  assign first_bit = {1'b0, clear_low[8:3]} + 7'(bank_id < clear_low[2:0]);
+  assign end_bit = clear_high[9:3] + 7'(bank_id < clear_high[2:0]);
+  assign clear_mask = below_bit(end_bit) & ~below_bit(first_bit);
 
   assign clear_now = clear_write;
 
@@ -220,11 +242,14 @@ module bmp_port (
       wdata = {64{sweep_index[2]}};
     end else if (!phase) begin
       ce = issue_read;
-    end else if (clear_active) begin
+    end else if (clear_write) begin
       ce = 1'b1;
       we = 1'b1;
       addr = clear_row;
-      wdata = (clear_merge ? complete_data : clear_data) & ~clear_mask;
+      wdata = (clear_merge ? complete_data : row_data) & ~clear_mask;
+    end else if (clear_again) begin
+      ce = 1'b1;
+      addr = clear_row;
     end else if (mark_go) begin
       ce = 1'b1;
       addr = mark_queue_row[0];
@@ -330,28 +355,14 @@ module bmp_port (
     row_data <= row_next;
   end
 
-  // Keep the row a clear has read, because a sweep can come between its two edges.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clear_reading <= 1'b0;
-    end else begin
-      clear_reading <= clear_start;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (clear_reading) begin
-      clear_data <= row_next;
-    end
-  end
-
   // When an operation waits on the buffer, skip one issue pair so that the pair's write
   // edge drains an entry. Skip while a mark waits, so that marks never overrun the queue.
   logic op_blocked;
   logic skipped;
 
-  assign op_blocked = !clear_active & ((mark_queued[0] | (scan_pending & scan_clear)) ? !buffer_empty
-                                                                                          : (scan_pending & buffer_full));
+  assign op_blocked = clear_active ? (!clear_loaded & !buffer_empty)
+                                    : ((mark_queued[0] | (scan_pending & scan_clear)) ? !buffer_empty
+                                                                                     : (scan_pending & buffer_full));
   assign skip = (op_blocked & !skipped) | mark_queued[0];
 
   always_ff @(posedge clk) begin

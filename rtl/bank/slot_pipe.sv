@@ -296,12 +296,11 @@ module slot_pipe
     .covered      (merged_covered)
   );
 
-  // Drop the bits that a bitmap clear writes now from the rows in flight, because they
-  // were read before it.
-  logic [63:0] lookup_clear;
+  // Drop the bits that a bitmap clear writes now from the forwarded row, because it
+  // was read before the clear. The clear writes at the end of the M2 cycle, so the
+  // M1 view of the next segment is the only other copy, and the port masks that.
   logic [63:0] merge_clear;
 
-  assign lookup_clear = (bmp_clear_now && lookup_row == bmp_clear_row) ? bmp_clear_mask : '0;
   assign merge_clear = (bmp_clear_now && merge_row == bmp_clear_row) ? bmp_clear_mask : '0;
 
   // M2 register
@@ -342,7 +341,7 @@ module slot_pipe
     merge_base <= check_base;
     merge_length <= check_length;
     merge_tag <= view_tag;
-    merge_row_bits <= view_row & ~lookup_clear;
+    merge_row_bits <= view_row;
   end
 
   // M2 decisions
