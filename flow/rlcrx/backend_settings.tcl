@@ -49,13 +49,16 @@ set repair_hold_margin -0.1
 set setup_margin 10
 
 # Routing
-# Signals and the clock stay on M2 to M7, under the M8 and M9 mesh. M2 and
-# M3 keep a quarter of their tracks for the ways into the cells' pins. M4 to
-# M7 reach no cell pin and keep less. M4 keeps a tenth: with the banks' fast
-# views read at the fast corner, hold repair left one M4 edge beside the
-# segment crossbar a track over a reserve of 0.15, while M4 as a whole
-# carried 8.7% of its tracks.
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.15 M6 0.15 M7 0.15}
+# Signals and the clock stay on M2 to M7, under the M8 and M9 mesh. M2
+# keeps a quarter of its tracks for the ways into the cells' pins and M3 a
+# fifth, since the spine's fences hold cells at about 30% of their area.
+# M4 to M7 reach no cell pin and keep less. M4 keeps a tenth: with the
+# banks' fast views read at the fast corner, hold repair left one M4 edge
+# beside the segment crossbar a track over a reserve of 0.15, while M4 as a
+# whole carried 8.7% of its tracks. M5 keeps a tenth and M7 a twentieth:
+# with 0.15 on both, one M3 or M5 edge stayed a track over beside the
+# register files while M5 carried 32% and M7 16% of their tracks.
+set route_layer_adjustments {M2 0.25 M3 0.20 M4 0.10 M5 0.10 M6 0.15 M7 0.05}
 set route_setup_floor -25
 set route_hold_floor -5
 set route_time_limit 2400

@@ -34,8 +34,11 @@ set spine_units {lane_in seg_xbar win_scan status_build dlv_arb thru_pipe axi_sl
 # At 70 um the vertical global routes overflowed across the middle of the
 # spine, where about 2,900 nets pass and the scanner's own wiring lies. At
 # 80 and 88 um one to eleven places stayed over at the middle fence's south
-# edge and beside the banks' port clusters; 96 um left none there.
-set spine_width 96.0
+# edge and beside the banks' port clusters; 96 um left none there. Once the
+# bitmap kept the poll marks, one or two places stayed over at 96 um, most
+# level with the channel between bank rows 1 and 2, and none at 97.2 um
+# with the smaller reserves of the upper layers (backend_settings.tcl).
+set spine_width 97.2
 set channel_height 12.0
 set macro_halo 2.16
 set regfile_gap 2.16
