@@ -2106,7 +2106,7 @@ module rlcrx_tb;
       "inorder": names = '{"inorder_hole"};
       "window": names = '{"window_wrap", "window_highest", "window_old", "window_scan", "window_edges",
                           "window_search", "window_jump_query", "window_jump_highest", "window_poll_laps",
-                          "window_poll_full", "window_poll_spread"};
+                          "window_poll_full", "window_poll_spread", "window_poll_clears"};
       "status": names = '{"status_budget", "status_reassembly", "status_hole", "status_poll", "status_ranges",
                           "status_rescan", "status_cut", "status_discard", "status_repeat", "status_deferred",
                           "status_restart", "status_restart_walk", "status_behind", "status_poll_many",
