@@ -15,10 +15,11 @@ set synth_parameters {INTERVALS 8}
 # Utilization counts cells and macros over the core, with the scan flops,
 # and is the routed bank's. The core is sized from the synthesized area with
 # scan twins, grown by what placement repair, the clock tree and setup and
-# hold repair add. In the routed run of commit 6239efa that growth was 16.0%
-# (2,496 um2 from synthesis, 2,896 um2 routed, 14,293 cells to 18,505).
+# hold repair add. In the routed run of commit 5445fbd that growth was 18.8%
+# (2,643 um2 from synthesis, 3,140 um2 routed, 15,502 cells to 20,490),
+# where 16.0% had left the routed bank at 54.56%.
 set core_utilization 0.54
-set cell_growth 1.160
+set cell_growth 1.188
 set core_margin 1.08
 set macro_halo 2.16
 set macro_gap 1.08
