@@ -189,14 +189,10 @@ module bmp_port (
   end
 
   always_ff @(posedge clk) begin
-    if (mark_go) begin
-      clear_row <= mark_queue_row[0];
-      clear_low <= {mark_queue_bit[0], bank_id};
-      clear_high <= {1'b0, mark_queue_bit[0], bank_id} + 10'd1;
-    end else if (scan_clear_go) begin
-      clear_row <= scan_row;
-      clear_low <= scan_low;
-      clear_high <= scan_high;
+    if (clear_start) begin
+      clear_row <= mark_go ? mark_queue_row[0] : scan_row;
+      clear_low <= mark_go ? {mark_queue_bit[0], bank_id} : scan_low;
+      clear_high <= mark_go ? {1'b0, mark_queue_bit[0], bank_id} + 10'd1 : scan_high;
     end
   end
 
