@@ -13,7 +13,7 @@ RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
 
-MODEL_RUNS := rlc_messages rlc_messages_reest bank_pipeline
+MODEL_RUNS := rlc_messages rlc_messages_reest bank_pipeline bank_pipeline_marks
 
 .PHONY: model $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_RUNS)))
 .SECONDARY: $(addprefix $(MODEL_BUILD)/,$(addsuffix .bin,$(MODEL_RUNS)))
@@ -35,6 +35,12 @@ $(MODEL_BUILD)/rlc_messages_reest.m: $(MODEL_DIR)/rlc_messages.m
 $(MODEL_BUILD)/bank_pipeline.m: $(MODEL_DIR)/bank_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed -e 's/$(or $(MODEL_OFF),NO_RULE): true/$(or $(MODEL_OFF),NO_RULE): false/' $< > $@
+
+# Poll marks on every segment need a shorter run to stay within the time limit
+$(MODEL_BUILD)/bank_pipeline_marks.m: $(MODEL_DIR)/bank_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/$(or $(MODEL_OFF),NO_RULE): true/$(or $(MODEL_OFF),NO_RULE): false/' \
+	    -e 's/^  SEGS: 4;/  SEGS: 3;/' -e 's/^  POLLS: 0;/  POLLS: 3;/' $< > $@
 
 # Build the verifier
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.m
