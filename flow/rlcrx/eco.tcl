@@ -114,6 +114,85 @@ if {$slack < $bank_output_reserve} {
   lappend repaired bank_outputs
   puts [format "eco: worst setup slack from the bank outputs now %.1f ps" [bank_output_slack]]
 }
+# Repair the paths into the banks to the banks' input budget
+# Each bank is laid out against an input delay of 900 ps after its mean clock
+# arrival (750 ps on dlv_pop), so the spine must deliver by then. The top's
+# timing, which times the bank by its own view, counts what the bank's side
+# leaves unused as slack, so a path can show slack here and still miss its
+# budget. The margin at an input pin p is
+#   budget of p - (arrival at p - mean arrival)
+# at the slow corner, with the mean arrival counted from the bank's clock
+# pin. Where a bank has a pin under bank_input_setup_target, the bank's clock
+# pin gets extra setup uncertainty, the largest excess of a pin's slack over
+# its margin plus the target, and setup is repaired. The project's flat
+# timing check measures the budget itself.
+set bank_input_setup_target 10.0
+set clock_file [open $bank_abstract/rlcrx_bank_slow.clock]
+set clock_line [read $clock_file]
+close $clock_file
+if {![regexp {mean_clock_arrival (-?[0-9.]+)} $clock_line -> bank_mean_slow]} {
+  error "eco: no mean clock arrival in $bank_abstract/rlcrx_bank_slow.clock"
+}
+proc bank_input_setup_needs {target} {
+  global bank_mean_slow
+  set needs {}
+  set worst {}
+  foreach bank [get_cells -filter "ref_name == rlcrx_bank" u_bank*] {
+    set name [get_full_name $bank]
+    set clock_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+    if {![string is double -strict $clock_arrival]} {
+      error "eco: no clock arrival at $name/clk"
+    }
+    set mean [expr {$clock_arrival + $bank_mean_slow}]
+    set excess {}
+    set least {}
+    foreach pin [get_pins -of_objects $bank -filter "direction == input"] {
+      set pin_name [get_full_name $pin]
+      if {$pin_name eq "$name/clk"} continue
+      set paths [find_timing_paths -path_delay max -to $pin -scenes slow \
+                   -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $paths]} continue
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      if {![string is double -strict $slack]} continue
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      set budget [expr {[string match "*/dlv_pop" $pin_name] ? 750.0 : 900.0}]
+      set margin [expr {$budget - ($arrival - $mean)}]
+      if {$worst eq "" || $margin < [lindex $worst 0]} {
+        set worst [list $margin $pin_name]
+      }
+      if {$least eq "" || $margin < $least} {
+        set least $margin
+      }
+      if {$excess eq "" || $slack - $margin > $excess} {
+        set excess [expr {$slack - $margin}]
+      }
+    }
+    if {$least ne "" && $least < $target} {
+      dict set needs $name/clk [expr {$excess + $target}]
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no setup path into a bank input"
+  }
+  return [list $worst $needs]
+}
+lassign [bank_input_setup_needs $bank_input_setup_target] worst needs
+puts [format "eco: worst setup budget margin at the bank inputs %.1f ps at %s" {*}$worst]
+if {[dict size $needs]} {
+  puts [format "eco: repairing setup into %d banks, largest extra setup uncertainty %.1f ps" \
+          [dict size $needs] [tcl::mathfunc::max {*}[dict values $needs]]]
+  dict for {clock extra} $needs {
+    set_clock_uncertainty -setup [expr {$setup_uncertainty + $extra}] [get_pins $clock]
+  }
+  layout_repair_routed $eco_rounds 0 $extract_args \
+    [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer] skip
+  unset_clock_uncertainty -setup [get_pins [dict keys $needs]]
+  lappend repaired bank_input_setup
+  lassign [bank_input_setup_needs $bank_input_setup_target] worst needs
+  puts [format "eco: worst setup budget margin at the bank inputs now %.1f ps at %s" {*}$worst]
+}
+
 # Repair the hold side of the banks' output budget
 # Each bank is laid out against an output hold delay of 0 ps from its mean
 # clock arrival, so a path from a bank output must hold on its own even if
