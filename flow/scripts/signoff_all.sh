@@ -10,8 +10,10 @@
 #
 # Every count is pinned here, so that a run repeats exactly. At its peak the
 # schedule runs BANK_JOBS + LAYOUT_THREADS (or CHECK_THREADS) = 10 threads,
-# then TOP_JOBS = 14 alone. Any failure stops the run with a non-zero exit;
-# a sign-off verdict other than SIGNOFF PASS is a failure. The time of each
+# then TOP_JOBS = 14 alone. Any failure stops the run with a non-zero exit.
+# A sign-off verdict other than SIGNOFF PASS is a failure, except SIGNOFF
+# OPEN outside a release run: every miss is then on the pending list, the
+# run goes on, and it ends with a non-zero exit that names the open levels. The time of each
 # step goes to $STEPS_DIR/steps.tsv, each step's output to $STEPS_DIR/NAME.log.
 # RELEASE=1 adds the release bars to both sign-off runs. RECORD=1 makes both
 # runs renew their rows of runs/signoff.csv, for a change that moves the main
@@ -42,6 +44,7 @@ SIGNOFF_FLAGS=""
 [ "$RECORD" = 1 ] && SIGNOFF_FLAGS="--record"
 
 mkdir -p "$STEPS_DIR"
+rm -f "$STEPS_DIR/open.txt"
 STEPS="$STEPS_DIR/steps.tsv"
 printf 'step\tstart\tend\tseconds\tstatus\n' > "$STEPS"
 echo "commit $(git rev-parse HEAD 2>/dev/null || echo none)" > "$STEPS_DIR/commit.txt"
@@ -63,16 +66,24 @@ step() {
   return $rc
 }
 
-# signoff_step NAME CONFIG OUT JOBS: a whole sign-off run; only SIGNOFF PASS
-# passes the step
+# signoff_step NAME CONFIG OUT JOBS: a whole sign-off run; SIGNOFF PASS
+# passes the step, and SIGNOFF OPEN too outside a release run, noted in
+# $STEPS_DIR/open.txt
 signoff_step() {
   local name=$1 config=$2 out=$3 jobs=$4
   step "$name" "$SIGNOFF" run "$config" --out "$out" -j "$jobs" $SIGNOFF_FLAGS || return 1
-  if ! tail -n 3 "$STEPS_DIR/$name.log" | grep -q '^SIGNOFF PASS'; then
-    echo "$name: the verdict is not SIGNOFF PASS:"
-    tail -n 3 "$STEPS_DIR/$name.log"
-    return 1
+  if tail -n 3 "$STEPS_DIR/$name.log" | grep -q '^SIGNOFF PASS'; then
+    return 0
   fi
+  if [ -z "$SIGNOFF_FLAGS" ] || [ "$SIGNOFF_FLAGS" = "--record" ]; then
+    if tail -n 3 "$STEPS_DIR/$name.log" | grep -q '^SIGNOFF OPEN'; then
+      echo "$name: SIGNOFF OPEN, every miss on the pending list" | tee -a "$STEPS_DIR/open.txt"
+      return 0
+    fi
+  fi
+  echo "$name: the verdict is not SIGNOFF PASS:"
+  tail -n 3 "$STEPS_DIR/$name.log"
+  return 1
 }
 
 fail() {
@@ -100,5 +111,10 @@ signoff_step top-signoff signoff/rlcrx.toml $SIGNOFF_OUT/rlcrx $TOP_JOBS || fail
 
 t1=$(date +%s)
 printf 'total\t%s\t%s\t%s\t0\n' "$(date -u -d @"$t0" +%FT%TZ)" "$(date -u -d @"$t1" +%FT%TZ)" $((t1 - t0)) >> "$STEPS"
-echo "signoff: both levels SIGNOFF PASS and every project check passed in $((t1 - t0)) s"
 column -t "$STEPS"
+if [ -s "$STEPS_DIR/open.txt" ]; then
+  echo "signoff: every project check passed in $((t1 - t0)) s, but not signed off:"
+  cat "$STEPS_DIR/open.txt"
+  exit 3
+fi
+echo "signoff: both levels SIGNOFF PASS and every project check passed in $((t1 - t0)) s"
