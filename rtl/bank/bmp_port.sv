@@ -382,8 +382,9 @@ module bmp_port (
     end
   end
 
-  // checks
-  mark_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Check from the end of the sweep, since flops may start at any value before the
+  // reset reaches them.
+  mark_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || sweep_active)
     !(mark_valid && (&mark_queued) && !mark_go));
 
 endmodule
