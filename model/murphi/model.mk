@@ -3,7 +3,7 @@
 MODEL_DIR := model/murphi
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
-# The message model took 331 s on two threads, so each run gets 900 s
+# The message model took 390 s on four threads, so each run gets 900 s
 MODEL_TIMEOUT ?= 900
 
 # Rule switched off for a negative run, for example MODEL_OFF=RULE_PENDING
@@ -13,7 +13,7 @@ RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS ?= -O2 -mcx16
 
-MODEL_RUNS := rlc_messages rlc_messages_reest bank_pipeline bank_pipeline_marks
+MODEL_RUNS := rlc_messages rlc_messages_poll rlc_messages_reest bank_pipeline bank_pipeline_marks
 
 .PHONY: model $(addprefix $(MODEL_BUILD)/,$(addsuffix .m,$(MODEL_RUNS)))
 .SECONDARY: $(addprefix $(MODEL_BUILD)/,$(addsuffix .bin,$(MODEL_RUNS)))
@@ -27,10 +27,15 @@ $(MODEL_BUILD)/rlc_messages.m: $(MODEL_DIR)/rlc_messages.m
 	@mkdir -p $(MODEL_BUILD)
 	sed -e 's/$(or $(MODEL_OFF),NO_RULE): true/$(or $(MODEL_OFF),NO_RULE): false/' $< > $@
 
+$(MODEL_BUILD)/rlc_messages_poll.m: $(MODEL_DIR)/rlc_messages.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/$(or $(MODEL_OFF),NO_RULE): true/$(or $(MODEL_OFF),NO_RULE): false/' \
+	    -e 's/^  SDUS: 3;/  SDUS: 2;/' -e 's/^  POLLS: 0;/  POLLS: 2;/' $< > $@
+
 $(MODEL_BUILD)/rlc_messages_reest.m: $(MODEL_DIR)/rlc_messages.m
 	@mkdir -p $(MODEL_BUILD)
 	sed -e 's/$(or $(MODEL_OFF),NO_RULE): true/$(or $(MODEL_OFF),NO_RULE): false/' \
-	    -e 's/^  SDUS: 3;/  SDUS: 2;/' -e 's/^  REESTS: 0;/  REESTS: 1;/' $< > $@
+	    -e 's/^  SDUS: 3;/  SDUS: 2;/' -e 's/^  REESTS: 0;/  REESTS: 1;/' -e 's/^  POLLS: 0;/  POLLS: 1;/' $< > $@
 
 $(MODEL_BUILD)/bank_pipeline.m: $(MODEL_DIR)/bank_pipeline.m
 	@mkdir -p $(MODEL_BUILD)

@@ -9,13 +9,22 @@ const
   SDUS: 3;
   REESTS: 0;
 
+  -- Segments of the first POLLS SDUs can carry a poll.
+  POLLS: 0;
+  START: 6;
+
   -- Set a rule to false to see the case that it settles.
   RULE_BELOW_RX_NEXT: true;
   RULE_LANE_WINDOW: true;
   RULE_RESCAN_BOTH: true;
   RULE_DRAIN: true;
-  RULE_BLOCK_STEP: true;
   RULE_STOP_AT_HIGHEST: true;
+  RULE_CLEAR_BEFORE_BROADCAST: true;
+  RULE_MARKS_FIRST: true;
+  RULE_NEXT_JUDGES: true;
+  RULE_JUDGE_FROM_HIGHEST: true;
+  RULE_SWEEP_MARKS: true;
+  RULE_DROP_MARKS: true;
 
 type
   sn_t: 0..SNS-1;
@@ -26,7 +35,7 @@ type
   bank_t: 0..BANKS-1;
   blk_t: 0..NBLK-1;
   kind_t: enum { FIRST, LAST, WHOLE };
-  scan_t: enum { SCAN_IDLE, SCAN_READ, SCAN_CLEAR };
+  scan_t: enum { SCAN_IDLE, SCAN_READ, SCAN_MARKS };
   goal_t: enum { NEXT, HIGHEST };
   walk_t: enum { WIDLE, WREAD, WSEND };
 
@@ -35,6 +44,7 @@ type
     sn: sn_t;
     kind: kind_t;
     sdu: abs_t;
+    poll: boolean;
   end;
 
   slot_t: record
@@ -48,12 +58,6 @@ type
   sn_msg_t: record
     valid: boolean;
     sn: sn_t;
-  end;
-
-  bop_t: record
-    valid: boolean;
-    zero: boolean;
-    blk: blk_t;
   end;
 
   brsp_t: record
@@ -88,6 +92,7 @@ var
   reests: 0..REESTS;
   hold: boolean;
   rx_next_sdu: big_t;
+  first_sn: sn_t;
 
   -- banks
   bank_q: array [bank_t] of seg_t;
@@ -95,6 +100,7 @@ var
   bitmap: array [sn_t] of boolean;
   mirror: array [bank_t] of sn_t;
   cmp_q: array [bank_t] of sn_msg_t;
+  mark_q: array [bank_t] of sn_msg_t;
   rxn_q: array [bank_t] of sn_msg_t;
   brsp_q: array [bank_t] of brsp_t;
   gap_q: sn_msg_t;
@@ -113,9 +119,10 @@ var
   goal: goal_t;
   scan_from: sn_t;
   scan_blk: blk_t;
-  clear_sent: array [bank_t] of boolean;
-  clear_last: blk_t;
-  resume: boolean;
+  scan_highest: sn_t;
+  scan_to: sn_t;
+  scan_passes: boolean;
+  mark_found: boolean;
   scan_expiry: boolean;
   expiry_from: sn_t;
   req_next: boolean;
@@ -131,6 +138,9 @@ var
   walk_nack: sn_t;
   status_q: status_t;
 
+  -- deferred polls as the standard keeps them, for the checks only
+  deferred: array [sn_t] of boolean;
+
 -- modular arithmetic
 function dist(low: sn_t; high: sn_t): dist_t;
 begin
@@ -144,7 +154,13 @@ end;
 
 function sn_of(sdu: big_t): sn_t;
 begin
-  return sdu % SNS;
+  return (first_sn + sdu) % SNS;
+end;
+
+-- bitmap bit that holds the poll mark of an SN
+function mark_of(sn: sn_t): sn_t;
+begin
+  return (sn + WIN) % SNS;
 end;
 
 -- SDU of an SN at or above the peer's TX_Next_Ack
@@ -226,12 +242,52 @@ begin
   end;
 end;
 
-procedure start_clear(blk: blk_t);
+-- poll marks of the SNs from scan_from up to scan_to
+procedure start_marks(high: sn_t; passes: boolean);
 begin
-  scan := SCAN_CLEAR;
-  scan_blk := blk;
-  for b: bank_t do
-    clear_sent[b] := false;
+  scan := SCAN_MARKS;
+  scan_to := high;
+  scan_passes := passes;
+  mark_found := false;
+  scan_blk := scan_from / BLK;
+end;
+
+-- SN of a bank in the block being read
+function in_block(b: bank_t): sn_t;
+begin
+  return scan_blk * BLK + b;
+end;
+
+-- marks that the scan judges
+function marks_judged(sn: sn_t): boolean;
+var low: sn_t;
+begin
+  if !scan_passes | (goal = NEXT & !RULE_NEXT_JUDGES) then
+    return false;
+  end;
+  low := scan_highest;
+  if goal = NEXT & !RULE_JUDGE_FROM_HIGHEST then
+    low := scan_from;
+  end;
+  return dist(low, sn) < dist(low, scan_to);
+end;
+
+-- RX_Highest_Status passes the deferred polls from low up to high
+procedure pass_polls(low: sn_t; high: sn_t; marked: boolean; expiry: boolean);
+var passed: boolean;
+begin
+  passed := false;
+  for x: sn_t do
+    if deferred[x] & dist(low, x) < dist(low, high) then
+      passed := true;
+      deferred[x] := false;
+    end;
+  end;
+  if passed & !marked & !expiry then
+    error "RX_Highest_Status passed a deferred poll without a report";
+  end;
+  if marked & !passed then
+    error "a poll mark triggered a report for no deferred poll";
   end;
 end;
 
@@ -240,12 +296,11 @@ begin
   scan := SCAN_IDLE;
   undefine scan_from;
   undefine scan_blk;
+  undefine scan_highest;
+  undefine scan_to;
+  scan_passes := false;
+  mark_found := false;
   undefine goal;
-  undefine clear_last;
-  resume := false;
-  for b: bank_t do
-    clear_sent[b] := false;
-  end;
   if pending then
     pending := false;
     req_next := true;
@@ -283,21 +338,29 @@ begin
   end;
 end;
 
--- re-establishment sweep of tables and bearer state
-procedure sweep();
+-- sweep of tables and bearer state, RX_Next at first
+procedure sweep(first: sn_t);
 begin
   for b: bank_t do
     undefine slot[b];
     slot[b].valid := false;
-    mirror[b] := 0;
+    mirror[b] := first;
+    if RULE_DROP_MARKS then
+      undefine mark_q[b];
+      mark_q[b].valid := false;
+    end;
   end;
+
+  -- Write ones to the marks of the window, which mean no poll.
   for s: sn_t do
-    bitmap[s] := false;
+    bitmap[s] := RULE_SWEEP_MARKS & !in_window(first, s);
+    deferred[s] := false;
   end;
-  rx_next := 0;
+  first_sn := first;
+  rx_next := first;
   rx_next_sdu := 0;
-  rx_next_highest := 0;
-  rx_highest_status := 0;
+  rx_next_highest := first;
+  rx_highest_status := first;
   undefine trigger;
   timer := false;
   hole_rx_next := false;
@@ -329,11 +392,13 @@ end;
 
 ruleset a: abs_t do
   ruleset k: kind_t do
+  ruleset p: boolean do
     -- Late copies reach back two SDUs, never past the window.
     rule "peer sends a segment"
       !hold & forall c: bank_t do !bank_q[c].valid end
       & a + 2 >= tx_ack & a + WIN >= rx_next_sdu & a <= tx_next
       & (a < tx_next | tx_next - tx_ack < WIN)
+      & (!p | a < POLLS)
     ==>
     var sn: sn_t;
     var b: bank_t;
@@ -347,6 +412,7 @@ ruleset a: abs_t do
       bank_q[b].sn := sn;
       bank_q[b].kind := k;
       bank_q[b].sdu := a;
+      bank_q[b].poll := p;
 
       -- RX_Next_Highest from the lane report
       if !RULE_LANE_WINDOW | in_window(rx_next, sn) then
@@ -355,6 +421,7 @@ ruleset a: abs_t do
         end;
       end;
     end;
+  end;
   end;
 end;
 
@@ -393,8 +460,9 @@ end;
 -- banks
 
 ruleset b: bank_t do
+  -- A poll waits while the bank's mark queue is full.
   rule "bank merges a segment"
-    bank_q[b].valid & !cmp_q[b].valid
+    bank_q[b].valid & !cmp_q[b].valid & !(bank_q[b].poll & mark_q[b].valid)
   ==>
   var sn: sn_t;
   var done: boolean;
@@ -457,6 +525,19 @@ ruleset b: bank_t do
     if placed then
       evaluate_timer();
     end;
+
+    -- Mark every kept poll. A poll below RX_Highest_Status or on a discarded segment
+    -- is reported at once, which leaves no state in the model.
+    if placed & bank_q[b].poll then
+      mark_q[b].valid := true;
+      mark_q[b].sn := sn;
+      if !in_window(rx_next, sn) then
+        error "kept segment outside the scanner's window";
+      end;
+      if dist(rx_next, sn) >= dist(rx_next, rx_highest_status) then
+        deferred[sn] := true;
+      end;
+    end;
     undefine bank_q[b];
     bank_q[b].valid := false;
   end;
@@ -514,18 +595,18 @@ ruleset b: bank_t do
     error "block response that no request asked for";
   end;
 
-  -- A clear goes out only after the broadcast has reached the bank.
-  rule "scanner clears a block in a bank"
-    scan = SCAN_CLEAR & !clear_sent[b] & !rxn_q[b].valid
+  rule "bank writes a poll mark"
+    mark_q[b].valid
   ==>
-  var sn: sn_t;
+  var mark: sn_t;
   begin
-    sn := scan_blk * BLK + b;
-    if in_window(mirror[b], sn) then
-      error "block cleared inside the bank's window";
+    mark := mark_of(mark_q[b].sn);
+    if in_window(mirror[b], mark) then
+      error "poll mark written inside the bank's window";
     end;
-    bitmap[sn] := false;
-    clear_sent[b] := true;
+    bitmap[mark] := false;
+    undefine mark_q[b];
+    mark_q[b].valid := false;
   end;
 
 end;
@@ -554,6 +635,7 @@ begin
     goal := HIGHEST;
     scan_from := rx_highest_status;
   end;
+  scan_highest := rx_highest_status;
   start_read(scan_from / BLK);
 end;
 
@@ -565,7 +647,7 @@ var at: sn_t;
 var bit: boolean;
 var sn: sn_t;
 var next_base: sn_t;
-var old_blk: blk_t;
+var passes: boolean;
 begin
   found := false;
   for i: 0..BLK-1 do
@@ -591,55 +673,80 @@ begin
     brsp_q[b].valid := false;
   end;
   next_base := ((scan_blk + 1) % NBLK) * BLK;
-  if goal = NEXT then
-    old_blk := rx_next / BLK;
-    if found then
+  if !found then
+    scan_from := next_base;
+    start_read(next_base / BLK);
+  elsif goal = NEXT then
+    scan_from := rx_next;
+    if at = rx_next then
       move_rx_next(at);
-      if at / BLK != old_blk then
-        clear_last := at / BLK;
-        start_clear(old_blk);
-      else
-        finish_scan();
-      end;
-    elsif RULE_BLOCK_STEP then
-      move_rx_next(next_base);
-      clear_last := next_base / BLK;
-      resume := true;
-      start_clear(scan_blk);
-    else
-      scan_from := next_base;
-      start_read(next_base / BLK);
-    end;
-  else
-    if found then
-      rx_highest_status := at;
-      if RULE_BELOW_RX_NEXT & dist(rx_next, rx_highest_status) > WIN then
-        rx_highest_status := rx_next;
-      end;
-      if scan_expiry then
-        after_expiry();
-      end;
       finish_scan();
     else
-      scan_from := next_base;
-      start_read(next_base / BLK);
+      -- RX_Next passes RX_Highest_Status
+      passes := dist(rx_next, rx_highest_status) < dist(rx_next, at);
+      if !RULE_CLEAR_BEFORE_BROADCAST then
+        move_rx_next(at);
+      end;
+      start_marks(at, passes);
+    end;
+  elsif scan_expiry then
+    -- An expiry reports anyway, so it reads no marks.
+    rx_highest_status := at;
+    if RULE_BELOW_RX_NEXT & dist(rx_next, rx_highest_status) > WIN then
+      rx_highest_status := rx_next;
+    end;
+    pass_polls(scan_highest, at, false, true);
+    after_expiry();
+    finish_scan();
+  else
+    scan_from := scan_highest;
+    if at = scan_from then
+      finish_scan();
+    else
+      start_marks(at, true);
     end;
   end;
 end;
 
-rule "scanner takes the clear acknowledgements"
-  scan = SCAN_CLEAR & forall b: bank_t do clear_sent[b] end
+-- Each bank serves the request after the last broadcast and the marks queued in it.
+-- The banks hold disjoint bits, so they answer in one step.
+rule "scanner reads the marks of a block"
+  scan = SCAN_MARKS
+  & forall b: bank_t do !rxn_q[b].valid & (!RULE_MARKS_FIRST | !mark_q[b].valid) end
 ==>
-var blk: blk_t;
+var last: blk_t;
+var sn: sn_t;
+var mark: sn_t;
 begin
-  blk := (scan_blk + 1) % NBLK;
-  if blk != clear_last then
-    start_clear(blk);
-  elsif resume then
-    resume := false;
-    scan_from := rx_next;
-    start_read(rx_next / BLK);
+  for b: bank_t do
+    sn := in_block(b);
+    mark := mark_of(sn);
+    if marks_judged(sn) & !bitmap[mark] then
+      mark_found := true;
+    end;
+
+    -- clear the received bits of the SNs entering the window
+    if goal = NEXT & dist(scan_from, sn) < dist(scan_from, scan_to) then
+      if in_window(mirror[b], mark) then
+        error "mark cleared inside the bank's window";
+      end;
+      bitmap[mark] := false;
+    end;
+  end;
+  last := ((scan_to + SNS - 1) % SNS) / BLK;
+  if scan_blk != last then
+    scan_blk := (scan_blk + 1) % NBLK;
+  elsif goal = NEXT then
+    if RULE_CLEAR_BEFORE_BROADCAST then
+      move_rx_next(scan_to);
+    end;
+    if scan_passes then
+      pass_polls(scan_highest, scan_to, mark_found, false);
+    end;
+    finish_scan();
   else
+    rx_highest_status := scan_to;
+    pass_polls(scan_highest, scan_to, mark_found, false);
     finish_scan();
   end;
 end;
@@ -748,7 +855,7 @@ rule "re-establishment sweeps the bearer"
   hold & (!RULE_DRAIN | quiet())
 ==>
 begin
-  sweep();
+  sweep(0);
   clear_peer();
   hold := false;
 end;
@@ -767,7 +874,8 @@ begin
     rxn_q[b].valid := false;
     undefine brsp_q[b];
     brsp_q[b].valid := false;
-    clear_sent[b] := false;
+    undefine mark_q[b];
+    mark_q[b].valid := false;
   end;
   undefine gap_q;
   gap_q.valid := false;
@@ -775,17 +883,17 @@ begin
   gap_rsp_q.valid := false;
   walk_nacked := false;
   undefine walk_nack;
-  sweep();
 
-  -- Start as RX_Next has just left the last block, its clear still to come.
-  bitmap[SNS-2] := true;
-  bitmap[SNS-1] := true;
-  scan := SCAN_CLEAR;
-  goal := NEXT;
-  scan_from := SNS-2;
-  scan_blk := NBLK-1;
-  clear_last := 0;
-  resume := true;
+  -- Start where the peer's SNs wrap round, with the bitmap as RX_Next left it there.
+  sweep(START);
+  scan := SCAN_IDLE;
+  undefine goal;
+  undefine scan_from;
+  undefine scan_blk;
+  undefine scan_highest;
+  undefine scan_to;
+  scan_passes := false;
+  mark_found := false;
   scan_expiry := false;
   undefine expiry_from;
   req_next := false;
@@ -805,6 +913,11 @@ invariant "window order"
   dist(rx_next, rx_highest_status) <= dist(rx_next, rx_next_highest)
   & dist(rx_next, rx_next_highest) <= WIN;
 
+invariant "no received bit at or above RX_Next_Highest"
+  forall i: 0..WIN-1 do
+    i >= dist(rx_next, rx_next_highest) -> !bitmap[(rx_next + i) % SNS]
+  end;
+
 invariant "every SDU below RX_Next delivered"
   rx_next_sdu <= tx_next
   & forall a: abs_t do
@@ -816,6 +929,15 @@ invariant "bitmap matches deliveries inside the window"
     (rx_next_sdu + i < SDUS -> bitmap[(rx_next + i) % SNS] = delivered[rx_next_sdu + i])
     & (rx_next_sdu + i >= SDUS -> !bitmap[(rx_next + i) % SNS])
   end;
+
+-- A mark still queued in its bank counts as written.
+invariant "marks match the deferred polls"
+  scan = SCAN_IDLE ->
+    forall s: sn_t do
+      (in_window(rx_next, s) & dist(rx_next, s) >= dist(rx_next, rx_highest_status))
+      -> deferred[s] = (!bitmap[mark_of(s)]
+                        | (mark_q[s % BANKS].valid & mark_q[s % BANKS].sn = s))
+    end;
 
 invariant "scanner settled when quiet"
   quiet() ->
