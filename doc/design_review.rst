@@ -65,7 +65,7 @@ The plan was reviewed twice before design work, each time by engineers who had n
    * - DR-11
      - A bank at its limit stalls one issue pair for a scanner read. Arrivals stay at one segment every two cycles, so the loss is never made up and the lanes stall.
      - medium
-     - Scanner reads and block clears take a write edge, and the displaced completion write waits in a two-row write buffer that reads check (refined by SR-2).
+     - Scanner reads and bit clears take write edges, and the displaced completion write waits in a two-row write buffer that reads check (refined by SR-2).
      - ``test=workload``, ``test=window``, ``bank_pipeline``
    * - DR-12
      - Whole SDUs on all four lanes complete four a cycle, but two PDCP ports carry two, so the block settles at two segments a cycle.
@@ -85,12 +85,12 @@ The plan was reviewed twice before design work, each time by engineers who had n
    * - SR-2
      - A scanner read arrives with the write buffer full and a completion write in M2, so the displaced row has nowhere to go. With whole SDUs at the bank's limit every write edge carries a completion and the buffer never drains.
      - high
-     - Scanner reads and block clears wait while the buffer is full. The bank skips one issue pair when the buffer is full, so a write edge comes free. A clear cancels every buffered write to its row.
+     - Scanner reads wait while the buffer is full, and bit clears until it is empty. The bank skips one issue pair while one waits, so a write edge comes free. A bit clear deletes the buffered entries of its row, which its read included.
      - ``test=bank0``, ``test=workload``, ``bank_pipeline`` (clears and read merging only, the model never fills the buffer)
    * - SR-3
      - A re-establishment sweeps the tables while a scan result, a delivery or a completion report of the bearer is in flight. The stale result moves the new RX_Next past an SDU that was never delivered.
      - high
-     - The lanes are held, the sweep waits until the pipeline is drained (crossbar credits home, no delivery pending, no scan or report), then clears tags, bitmap rows, hole flags, mirrors, RX_Next flops and the register-file entry. REEST bit 31 reads 1 throughout.
+     - The lanes are held, the sweep waits until the pipeline is drained (crossbar credits home, no delivery pending, no scan or report), then sweeps tags and bitmap rows (ones in the rows of the poll marks), clears hole flags, the banks' waiting poll marks of the bearer, mirrors, RX_Next flops and the register-file entry. REEST bit 31 reads 1 throughout.
      - ``test=reest``, ``rlc_messages`` (re-establishment run)
    * - SR-4
      - A gap read for t-Reassembly on every merge of SN RX_Next costs an issue pair each time, and competes with STATUS for the single gap port.

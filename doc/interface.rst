@@ -430,8 +430,8 @@ The table gives the outcome wherever two requests meet on one address or resourc
      - A gap read takes the next issue pair ahead of waiting segments and follows the pipeline with the same forwarding. It reports the slot as left by every segment issued before it and by none issued after. An SN that completes between the STATUS builder's bitmap read and its gap read is reported as wholly missing, and the peer's retransmission is then dropped as a duplicate.
    * - A completion write and a scanner read on one bitmap row
      - The scanner read takes the write edge, the completion write goes to the write buffer, and the response holds the completed bit. A completion later than the scanner read edge sets the scan's pending flag, and the scan runs again.
-   * - A completion write and a block clear on one bitmap row
-     - The clear wins. The row reads zero afterwards and any buffered write to the row is discarded. This can only involve SNs below RX_Next, whose bits must not survive the clear.
+   * - A completion write and a bit clear (poll mark or scanner clear) on one bitmap row
+     - Both take effect. The row keeps every completed bit and reads zero in the cleared bits afterwards, whichever edge the completion takes. A completion never sets a bit that a clear clears at the same time, because a clear touches only bits outside the bank's window.
    * - A duplicate read and a buffered write on one row
      - The read sees the buffered write, so a repeat of a completed SN is dropped as a duplicate.
    * - A re-establish command against traffic of that bearer
@@ -505,11 +505,15 @@ Bank partition ports
    * - ``bmp_req_valid``, ``bmp_req_clear``, ``bmp_req_row``
      - in
      - 1, 1, 8
-     - Scanner read (clear 0) or block clear (clear 1) of row {bearer, SN[11:9]}. At most one outstanding.
+     - Scanner read (clear 0) or bit clear (clear 1) of row {bearer, SN[11:9]}. At most one outstanding.
+   * - ``bmp_req_low``, ``bmp_req_high``
+     - in
+     - 9, 10
+     - Range of SN offsets in the block (low to high − 1, high up to 512) whose bits a bit clear writes zero. Bit j of the bank's row holds offset 8j + bank number.
    * - ``bmp_rsp_valid``, ``bmp_rsp_data``
      - out
      - 1, 64
-     - One pulse per request. Read data includes the write buffer.
+     - One pulse per request. Read data includes the write buffer, and for a bit clear it is the row before the clear.
    * - ``gap_req_valid``, ``gap_req_bearer``, ``gap_req_sn``
      - in
      - 1, 5, 12
@@ -551,4 +555,4 @@ Bank partition ports
      - 1, 4, 32
      - Done until the next start, fail flag per macro, first failing address per macro (8 bits each, tag, intervals low, intervals high, bitmap)
 
-The spine never takes a delivery from bank b while its ``dlv_pop`` to bank b is high, because the head still shows the popped entry in that cycle. The spine sends a block clear no earlier than the cycle after the RX_Next broadcast that moved RX_Next out of the block.
+The spine never takes a delivery from bank b while its ``dlv_pop`` to bank b is high, because the head still shows the popped entry in that cycle. The spine clears the bits of the SNs that enter the window before it broadcasts the RX_Next that lets them in.

@@ -42,7 +42,7 @@ Units
    * - ``seg_xbar``
      - A credit counter for each bank's input FIFO, at most one grant a bank and one a lane each cycle with rotating lane priority, the four lane registers, and a per-bank selection fed straight from them
    * - ``win_scan``
-     - Window state of 32 bearers, the 512-SN bitmap read engine, RX_Next broadcast, block clears, polls, t-Reassembly, t-StatusProhibit, the drain and sweep of a re-establishment
+     - Window state of 32 bearers, the 512-SN bitmap read engine, RX_Next broadcast, poll marks, t-Reassembly, t-StatusProhibit, the drain and sweep of a re-establishment
    * - ``status_build``
      - STATUS walks, gap reads, NACK ranges, ``ul_budget`` and the ``ul_*`` stream
    * - ``dlv_arb``
@@ -58,7 +58,7 @@ Units
    * - ``slot_pipe``, ``interval_merge``
      - Issue, tag check, window and duplicate checks, the two merge stages with forwarding, completion
    * - ``bmp_port``
-     - The bitmap macro port: duplicate reads, completion writes, the write buffer, scanner reads and clears
+     - The bitmap macro port: duplicate reads, completion writes, the write buffer, scanner reads, bit clears and poll marks
    * - ``gap_read``
      - Gap ranges of one slot for STATUS
    * - ``dlv_fifo``
@@ -142,7 +142,7 @@ Checks in M1 are made in this order, and the first that applies decides:
 
 On completion the slot is freed, the hole flag cleared, the bitmap bit set and a delivery pushed. The bank holds issue when its delivery FIFO could not take the deliveries of the segments already in the pipeline.
 
-In the cycle after M2 the bank reports its verdict on every segment to ``win_scan``, with bearer, SN, the segment's poll bit and whether the segment was placed in the reception buffer.
+In the cycle after M2 the bank reports its verdict on every segment to ``win_scan``, with bearer, SN, the segment's poll bit and whether the segment was placed in the reception buffer. When a segment with its poll bit set is placed, or dropped for a slot conflict or an interval overflow, the bank also queues a poll mark for its SN (see Poll marks).
 
 Deliveries
 ~~~~~~~~~~
@@ -156,13 +156,23 @@ Bitmap port and write buffer
 
 Every edge of the bitmap macro serves one access. An even edge serves the duplicate read of the segment being issued. An odd edge serves, in this order of priority:
 
-#. a waiting scanner read or block clear, provided the two-row write buffer is not full,
+#. the second edge of a bit clear,
+#. the first edge of a bit clear, a poll mark before a scanner clear, provided the two-row write buffer is empty,
+#. a waiting scanner read, provided no poll mark waits and the write buffer is not full,
 #. otherwise the completion write of the segment in M2, written straight to the macro,
 #. otherwise the oldest entry of the write buffer.
 
-When a scanner request takes an odd edge that a completion write wanted, the completion row enters the write buffer. A buffered row replaces an older entry of the same row, and a completion written straight to the macro deletes any buffered entry of its row, because the newer row is a superset of the older one. A scanner read returns the macro row merged with every buffered entry of the row, including the row displaced at that same edge. A block clear writes zero and deletes every buffered entry of its row, including a row displaced at that edge.
+When another access takes an odd edge that a completion write wanted, the completion row enters the write buffer. A buffered row replaces an older entry of the same row, and a completion written straight to the macro deletes any buffered entry of its row, because the newer row is a superset of the older one. A scanner read returns the macro row merged with every buffered entry of the row, including the row displaced at that same edge.
 
-Scanner requests wait while the buffer is full. While the buffer is full the bank also skips one issue pair, so that three cycles later an odd edge comes free and the buffer drains. Under the sustained workload of three segments an SDU only one odd edge in three carries a completion write, so the buffer drains without a skip and scanner requests never cost an issue pair. With whole SDUs at the bank's limit every odd edge carries a completion, and each scanner request then costs one issue pair.
+A bit clear writes zero to some bits of one row and keeps the others. It reads the row at one odd edge, as a scanner read does, and writes it at the next odd edge with those bits zero. A poll mark clears one bit, and a scanner clear clears the range of SN offsets that the scanner sends with the row. The two edges never lose a completion to the row, and no cleared bit comes back from a copy of the row read before the write:
+
+* At the first edge a completion enters the buffer, which the clear found empty.
+* At the second edge a completion of the same row is written in the clear's place with the cleared bits zero, because it is the newest copy of the row, and a completion of another row enters the buffer.
+* At the second edge every copy of the row in flight loses the cleared bits. The buffered entries of the row are deleted, a read of the row at the even edge before is masked as it is registered, and the M2 register and the forward register are masked when they hold the row.
+
+The row read at the first edge is kept in a register of its own, because a re-establishment sweep can come between the two edges. A sweep of the clear's own bearer cancels it. A scanner clear answers with the row as read, so the scanner sees the marks it clears.
+
+Scanner requests and poll marks wait on the buffer as stated. While one waits the bank also skips one issue pair, so that three cycles later an odd edge comes free and the buffer drains. Under the sustained workload of three segments an SDU only one odd edge in three carries a completion write, so the buffer drains without a skip and scanner requests never cost an issue pair. With whole SDUs at the bank's limit every odd edge carries a completion, and each scanner request then costs one issue pair. The bank also holds issue while a poll mark waits, so its queue of two marks never overflows and each poll costs about one issue pair.
 
 Gap reads
 ~~~~~~~~~
@@ -185,7 +195,7 @@ Window scanner
 
 ``win_scan`` holds RX_Next and RX_Next_Highest of all bearers in flops, and the rest of each bearer's state in the two register files, one word a bearer in each. It receives the lane reports, the completion reports of ``dlv_arb`` and the hole reports and verdicts of the banks.
 
-Bearer state is read and written by operations, issued one every three cycles. An operation registers its address, reads both register files, registers the read data, and computes and writes back the new words. The next read edge follows the write edge, so no write needs forwarding. A slot goes to the scan engine first, then to a t-Reassembly restart, a sent STATUS report, a STATUS trigger and a poll, in that order. A slot that none of them needs visits a bearer. A broadcast or a hole report marks its bearer for the next free slot once its hole flag is known, and these visits alternate with a round-robin sweep over all 32 bearers.
+Bearer state is read and written by operations, issued one every three cycles. An operation registers its address, reads both register files, registers the read data, and computes and writes back the new words. The next read edge follows the write edge, so no write needs forwarding. A slot goes to the scan engine first, then to a t-Reassembly restart, a sent STATUS report and a STATUS trigger, in that order. A slot that none of them needs visits a bearer. A broadcast or a hole report marks its bearer for the next free slot once its hole flag is known, and these visits alternate with a round-robin sweep over all 32 bearers.
 
 .. list-table:: ``u_rf0`` word (46 bits)
    :header-rows: 1
@@ -195,22 +205,12 @@ Bearer state is read and written by operations, issued one every three cycles. A
    * - 11:0
      - RX_Highest_Status
    * - 12
-     - lower spilled poll valid
-   * - 24:13
-     - lower spilled poll SN
-   * - 25
-     - upper spilled poll valid
-   * - 37:26
-     - upper spilled poll SN
-   * - 38
      - STATUS report wanted
-   * - 39
+   * - 13
      - t-StatusProhibit running
-   * - 40
+   * - 14
      - t-Reassembly running
-   * - 41
-     - further spilled polls between lower and upper
-   * - 45:42
+   * - 45:15
      - zero
 
 .. list-table:: ``u_rf1`` word (46 bits)
@@ -233,15 +233,22 @@ Lane reports
 Scans
 ~~~~~
 
-The scanner judges every completion against its own state, never against a bank's mirror. A completion equal to RX_Next queues a scan from RX_Next. Any completion of the bearer while RX_Highest_Status lies above RX_Next queues a scan from RX_Highest_Status. RX_Highest_Status is in a register file, out of reach of the completion ports, so a flag per bearer, written at the end of every scan, stands in for the comparison with it. A scan that finds nothing new leaves the state as it was. Completions queue their scans also while a scan of the bearer runs, and a completion of the bearer that arrives after a scan's start operation marks that scan pending, so it runs again when it ends.
+The scanner judges every completion against its own state, never against a bank's mirror. A completion equal to RX_Next queues a scan from RX_Next. Any completion of the bearer while RX_Highest_Status lies above RX_Next queues a scan from RX_Highest_Status. The comparison uses the copy of RX_Highest_Status in flops (see STATUS builder). A scan that finds nothing new leaves the state as it was. Completions queue their scans also while a scan of the bearer runs, and a completion of the bearer that arrives after a scan's start operation marks that scan pending, so it runs again when it ends.
 
 One engine serves the scans of all bearers. A re-establishment goes first, then a block query of the STATUS builder, then a t-Reassembly expiry, and then the queued scans in round-robin order over the bearers. RX_Next can therefore lag a completion. When the RX_Next SDUs of 32 bearers complete in one burst, RX_Next moves up to about 1,300 cycles late.
 
-A scan reads the block that holds its start from all eight banks (512 bits) and finds the first SN at or above the start whose bit reads as missing. An SN below the current RX_Next reads as received, whatever its bit holds, and any other SN reads as its bit. The search ends at RX_Next + 2,048, which reads as missing. Bits at or above RX_Next_Highest are clear, because a bit is set only after the lane report of its SN has raised RX_Next_Highest, and every block is cleared before the scan that moved RX_Next past it ends. A scan therefore stops at RX_Next_Highest at the latest without comparing with it.
+A scan reads the block that holds its start from all eight banks (512 bits) and finds the first SN at or above the start whose bit reads as missing. An SN below the current RX_Next reads as received, whatever its bit holds, and any other SN reads as its bit. The search ends at RX_Next + 2,048, which reads as missing. Bits at or above RX_Next_Highest are clear, because a bit is set only after the lane report of its SN has raised RX_Next_Highest, and the bit of an SN that enters the window at its end was cleared before RX_Next moved (see Poll marks). A scan therefore stops at RX_Next_Highest at the latest without comparing with it.
 
-An RX_Next scan reads block after block until it finds a missing SN. RX_Next then takes that SN and is broadcast once, and the scan clears every block it passed in all eight banks before it ends. A clear is sent no earlier than the cycle after the broadcast, and the broadcast and the clear request pass the same register into the bank, so the bank's mirror has moved before the clear is written. A single broadcast is safe, because a block that comes back into the window before its clear holds only SNs that the peer cannot send yet. The peer's transmit window starts at or below the old RX_Next until a STATUS PDU acknowledges more, and the clears end long before the peer can act on a STATUS PDU.
+An RX_Next scan reads block after block until it finds a missing SN. It then reads and clears the poll marks of the SNs it passed, one block a request in all eight banks, and only then broadcasts the new RX_Next once. An RX_Highest_Status scan goes on block by block in the same way and then reads, without clearing, the marks of the SNs it passed. RX_Highest_Status is raised to RX_Next whenever it would lie below it, so it never stays below RX_Next.
 
-An RX_Highest_Status scan goes on block by block without clearing. RX_Highest_Status is raised to RX_Next whenever it would lie below it, so it never stays below RX_Next.
+Poll marks
+~~~~~~~~~~
+
+A deferred poll is kept in the bitmap. A bearer's bits cover all 4,096 SNs, and only the 2,048 of the window are received bits. While SN x lies in the window, the bit of SN x + 2,048 (modulo 4,096) lies outside it and holds the poll mark of x: one for no poll, zero for a deferred poll. Every SN of every bearer's window can therefore hold a deferred poll at the same time. The sweeps write ones to the mark rows, the rows with SN[11] = 1 while RX_Next is 0.
+
+The bank marks a poll of SN x, by a bit clear in row {bearer, SN[11:9] + 4}, when its verdict keeps the segment: placed, or dropped for a slot conflict or an interval overflow. It marks the poll whether ``win_scan`` defers it or triggers at once, because no scan reads the mark of an SN below RX_Highest_Status. A scan that moves RX_Highest_Status from a to b reads the marks of a to b − 1 and triggers a report when one of them is zero, and an RX_Next scan that passes RX_Highest_Status does the same from RX_Highest_Status. Outside an expiry, RX_Highest_Status passes x only when a scan finds x received, and the mark of x is queued no later than the completion write that makes x received, since a poll on an SN already received is discarded. Marks go before scanner requests in the bank, so the scan reads every mark of the SNs it passes. An expiry scan reads no marks, because the expiry triggers a report anyway.
+
+When RX_Next moves from c to d, the SNs c + 2,048 to d + 2,047 enter the window, and their bits, the marks of c to d − 1, must read as not received. The RX_Next scan therefore clears those bits before it broadcasts d, and the bank's window check takes the new RX_Next only after the clears are written. The bits of c to d − 1 themselves are all one, since RX_Next passes only received SNs, and they serve at once as the marks, with no poll, of the SNs that entered the window. A re-establishment sweeps the bearer's rows in the same way as the reset.
 
 t-Reassembly
 ~~~~~~~~~~~~
@@ -261,13 +268,11 @@ The timer then restarts when RX_Next_Highest > RX_Highest_Status + 1, or when RX
 STATUS builder
 --------------
 
-A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1 for the bearer in BEARER_SEL. A poll of SN x triggers at once when the bank discards its segment as a duplicate, as adding no byte or as outside the window (section 5.2.3.2.2), or when x < RX_Highest_Status, and is otherwise deferred until RX_Highest_Status passes x (section 5.3.4). A segment dropped for a slot conflict or an interval overflow is judged by its SN. ``win_scan`` takes each poll from the bank's verdict on its own segment.
-
-The polls judged by their SN take entries in a pool of twelve, shared by all bearers, and an operation judges each by its SN. A poll that triggers at once frees its entry. A deferred poll keeps its entry until an RX_Highest_Status move of its bearer passes its SN or RX_Next leaves it behind, and then triggers one report and frees it. A re-establishment frees the entries of its bearer. With at most twelve polls waiting or deferred in the block, reports are triggered exactly as section 5.3.4 asks, however the polls lie in the window. A poll that finds every entry taken spills. It triggers a report at once and is deferred as if polls lay on every SN from RX_Highest_Status to RX_Next_Highest − 1, which the bearer's word keeps as its lowest and highest spilled poll and a flag for those between. A report is then triggered at every move of RX_Highest_Status until it passes the highest. A spill loses no trigger but can add reports. Exact deferral of any number of polls would need a bit for every SN of every bearer, which the block does not store.
+A STATUS report is triggered by a poll, by t-Reassembly expiry, or by CTRL bit 1 for the bearer in BEARER_SEL. A poll of SN x triggers at once when the bank discards its segment as a duplicate, as adding no byte or as outside the window (section 5.2.3.2.2), or when x < RX_Highest_Status, and is otherwise deferred until RX_Highest_Status passes x (section 5.3.4). A segment dropped for a slot conflict or an interval overflow is judged by its SN. ``win_scan`` takes each poll from the bank's verdict on its own segment and judges up to eight verdicts a cycle against a copy of RX_Highest_Status in flops. The copy is written with the bearer's word at the end of a scan and at a re-establishment, and raised to the new RX_Next by the broadcast that moves RX_Next past it, so it never lies below RX_Next. A kept SN lies in the window, because a segment of an SN below RX_Next is a duplicate, so SN x lies below RX_Highest_Status exactly when the copy lies 1 to 2,048 above x. A deferred poll is kept as its mark in the bitmap (see Poll marks), so any number of polls can be deferred, and each triggers one report when a scan passes it.
 
 t-StatusProhibit is kept in ``win_scan``'s register files with t-Reassembly and starts when the header beat is accepted. While it runs, triggers are merged into one report, which goes out at the bearer's first visit after the expiry at which the builder is free. A trigger that comes before the header of the report in progress is accepted goes out either right after that report or once the t-StatusProhibit that the report starts has expired. Which of the two is free.
 
-``status_build`` samples ``ul_budget``, RX_Next and RX_Highest_Status when a report starts, and walks the bitmap from RX_Next up to RX_Highest_Status with the scanner's read engine. Every SN below the bearer's current RX_Next reads as received, because its block may have been cleared while ``ul_ready`` held the walk. For each missing SN the builder asks the owning bank for its gaps. A bank drives zero on its gap count and data between beats, so the spine merges the eight 128-bit gap buses with OR gates that the placement can set row by row, and one bus, not eight, runs along most of the spine.
+``status_build`` samples ``ul_budget``, RX_Next and RX_Highest_Status when a report starts, and walks the bitmap from RX_Next up to RX_Highest_Status with the scanner's read engine. Every SN below the bearer's current RX_Next reads as received, because its bit may have become a poll mark while ``ul_ready`` held the walk. For each missing SN the builder asks the owning bank for its gaps. A bank drives zero on its gap count and data between beats, so the spine merges the eight 128-bit gap buses with OR gates that the placement can set row by row, and one bus, not eight, runs along most of the spine.
 
 A block query returns the first missing SN at or above the walk position, and the scanner then searches the same rows again for the first received SN above it, which ends the run of missing SNs unless the block ends first. The builder makes a gap read for each SN of that run without another block query, until it stages a NACK beat. ``ul_ready`` can hold the walk at that point, so the bitmap is read afresh afterwards. A long run of wholly missing SNs thus costs one block read for each block and each NACK entry it spans, and one gap read per SN, which takes one issue pair in the owning bank. A walk takes about 30 cycles for each missing SN, and t-Reassembly expiries are taken one at a time, 85 to 100 cycles apart.
 
@@ -281,7 +286,7 @@ Initialization, reset and re-establishment
 Initialization sweep
 ~~~~~~~~~~~~~~~~~~~~
 
-Reset flops do not touch macro contents. After every core reset, and when ``mbist_mode`` falls, each bank writes zero to one tag word and one bitmap row a cycle for 256 cycles, and clears its hole flags and mirrors. ``win_scan`` writes the initial state of every bearer into both register files in 32 cycles and clears its RX_Next and RX_Next_Highest flops. Every port holds its ready low until the sweep ends.
+Reset flops do not touch macro contents. After every core reset, and when ``mbist_mode`` falls, each bank writes one tag word and one bitmap row a cycle for 256 cycles, zero to the tag words and to the bitmap rows with SN[11] = 0, and ones to the mark rows, and clears its hole flags and mirrors. ``win_scan`` writes the initial state of every bearer into both register files in 32 cycles and clears its RX_Next and RX_Next_Highest flops. Every port holds its ready low until the sweep ends.
 
 Resets of one domain
 ~~~~~~~~~~~~~~~~~~~~
@@ -296,9 +301,9 @@ Nothing in the block is asynchronous, and it has no synchronizers. Flops that ne
 Re-establishment
 ~~~~~~~~~~~~~~~~
 
-A write of a bearer number to REEST starts a re-establishment, and REEST bit 31 reads 1 until it ends. ``csr`` first holds all four lanes (``mac_ready`` low for every bearer, because re-establishment is rare and a global drain is simple). It then waits until the pipeline is drained, meaning that every crossbar credit is home, no lane holds a descriptor, no bank has a delivery, no PDCP port is valid, and the scanner and STATUS builder are idle, all for eight consecutive cycles, which covers the bank pipeline. The scanner counts as busy while a restart waits for its gap read, a sent report waits for its write-back, a poll waits to be judged by its SN, or a report is wanted and t-StatusProhibit does not hold it. While the lanes are held, ``win_scan`` acts on no t-Reassembly or t-StatusProhibit expiry of any bearer, so no new work can start during the drain. A status_request written while REEST bit 31 reads 1 is kept in ``csr`` and sent once the lanes are released. Only then does it send ``reest_valid`` with the bearer to the banks and ``win_scan``.
+A write of a bearer number to REEST starts a re-establishment, and REEST bit 31 reads 1 until it ends. ``csr`` first holds all four lanes (``mac_ready`` low for every bearer, because re-establishment is rare and a global drain is simple). It then waits until the pipeline is drained, meaning that every crossbar credit is home, no lane holds a descriptor, no bank has a delivery, no PDCP port is valid, and the scanner and STATUS builder are idle, all for eight consecutive cycles, which covers the bank pipeline. The scanner counts as busy while a restart waits for its gap read, a sent report waits for its write-back, or a report is wanted and t-StatusProhibit does not hold it. While the lanes are held, ``win_scan`` acts on no t-Reassembly or t-StatusProhibit expiry of any bearer, so no new work can start during the drain. A status_request written while REEST bit 31 reads 1 is kept in ``csr`` and sent once the lanes are released. Only then does it send ``reest_valid`` with the bearer to the banks and ``win_scan``.
 
-Each bank then clears the bearer's eight tag words, eight bitmap rows and eight hole flags, and sets its mirror of the bearer to 0. ``win_scan`` sets the bearer's RX_Next and RX_Next_Highest flops to 0, writes the initial register-file entry, drops any pending request of the bearer and broadcasts RX_Next = 0. When ``sweep_busy`` of all banks and ``win_scan``'s ``reest_busy`` are low, the lanes are released.
+Each bank then sweeps the bearer's eight tag words and eight bitmap rows as after a reset, clears its eight hole flags, drops its waiting poll marks of the bearer, and sets its mirror of the bearer to 0. ``win_scan`` sets the bearer's RX_Next and RX_Next_Highest flops to 0, writes the initial register-file entry, drops any pending request of the bearer and broadcasts RX_Next = 0. When ``sweep_busy`` of all banks and ``win_scan``'s ``reest_busy`` are low, the lanes are released.
 
 MBIST and scan
 --------------
@@ -312,7 +317,7 @@ Scan is full, with clock gates that take ``test_mode`` on their test enable. Eac
 Floorplan and clocking
 ----------------------
 
-The die is a tall strip, sized under Cells and area. The banks sit in four rows with one mirrored pair per row, west and east of a north-south spine 96 µm wide, with a narrow channel between rows. Bank b sits in row b/2 (row 0 south), west for even b and east for odd b. West banks are placed R0 and east banks MY, so the two banks of a row present each pin at the same height.
+The die is a tall strip, sized under Cells and area. The banks sit in four rows with one mirrored pair per row, west and east of a north-south spine 97.2 µm wide, with a narrow channel between rows. Bank b sits in row b/2 (row 0 south), west for even b and east for odd b. West banks are placed R0 and east banks MY, so the two banks of a row present each pin at the same height.
 
 Inside a bank the four macros stand in one column against the outer edge with their pins toward the spine. From north to south they are tag, intervals high, intervals low and bitmap. The merge logic lies beside the interval macros, and every bank port is on the spine edge.
 
@@ -351,7 +356,7 @@ Sizes and margins
 Cells and area
 ~~~~~~~~~~~~~~
 
-The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 in the spine, with at most 5,600 flops in each bank and in the spine, so that four scan chains of 1,500 hold them. The table gives the size as built, from the synthesis reports and the final netlists (R24). Final cells are the standard cells of the routed netlist, with clock tree, repair and hold buffers, and without fill and tap cells.
+The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 in the spine, with at most 5,600 flops in each bank and in the spine, so that four scan chains of 1,500 hold them. The table gives the size as built, from the synthesis reports and the final netlists (R25). Final cells are the standard cells of the routed netlist, with clock tree, repair and hold buffers, and without fill and tap cells.
 
 .. list-table::
    :header-rows: 1
@@ -363,30 +368,30 @@ The plan sized the block at about 177,000 cells, 20,000 in each bank and 17,000 
      - Flops
    * - ``rlcrx_bank`` (``INTERVALS`` = 8)
      - 20,000
-     - 14,410
-     - 19,097
-     - 4,043
+     - 15,465
+     - 20,469
+     - 4,140
    * - spine
      - 17,000
-     - 32,211
-     - 77,928
-     - 5,878
+     - 31,630
+     - 76,137
+     - 5,948
    * - ``rlcrx``, eight banks and the spine
      - 177,000
-     - 147,491
-     - 230,704
-     - 38,222
+     - 155,350
+     - 239,889
+     - 39,068
 
-The whole block synthesizes to 83% of the planned 177,000 cells, and the routed block holds 30% more than the plan. The bank is 28% under its plan with ``INTERVALS`` at 8, the largest value accepted, so the bank's logic cannot grow to the planned size and the plan overstated it. The spine is 15,211 cells (89%) over its plan. Most of the excess is in ``win_scan`` (18,848 cells by unit), which compares and raises RX_Next_Highest of 32 bearers for four lanes at once, searches 512 bits for a scan and holds twelve deferred polls with their SNs. The crossbar ``seg_xbar`` (3,488) and ``csr`` (2,556) come next. The spine's 5,878 flops are 278 over the planned 5,600, but its four chains of at most 1,470 stay under 1,500, so the excess costs area and routing but no scan chain. The final spine holds 2.4 times its synthesized cells. By instance name in the final layout, the repair of slew and load on the long spine wires added 29,214 buffers, hold repair 7,117, setup repair 6,382 and the clock trees 854. The design was neither padded nor cut to meet the plan. The sign-off limits hold each level's synthesized cells to twice its planned size (40,000 a bank, 34,000 in the spine).
+The whole block synthesizes to 88% of the planned 177,000 cells, and the routed block holds 36% more than the plan. The bank is 23% under its plan with ``INTERVALS`` at 8, the largest value accepted, so the bank's logic cannot grow to the planned size and the plan overstated it. The bank's bit clears and poll-mark queue add about 1,050 cells to what the bank synthesized to before the bitmap kept the poll marks (14,410). The spine is 14,630 cells (86%) over its plan. Most of the excess is in ``win_scan`` (18,229 cells by unit), which compares and raises RX_Next_Highest of 32 bearers for four lanes at once, searches 512 bits for a scan and judges up to eight poll verdicts a cycle against the copies of RX_Highest_Status. The crossbar ``seg_xbar`` (3,475) and ``csr`` (2,658) come next. The spine's 5,948 flops are 348 over the planned 5,600, but its four chains of at most 1,487 stay under 1,500, so the excess costs area and routing but no scan chain. The final spine holds 2.4 times its synthesized cells, most of them buffers that repair slew, load and hold on the long spine wires. The design was neither padded nor cut to meet the plan. The sign-off limits hold each level's synthesized cells to twice its planned size (40,000 a bank, 34,000 in the spine).
 
-The bank core is sized from the synthesized cell area with scan flops (2,521 µm²), grown by 16% to 2,924 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to an earlier routed bank. At 54% utilization this gives (2,924 + 4,213) / 0.54 = 13,217 µm². The core is 259.74 µm high, the macro column with its keep-outs in whole rows, and 50.868 µm wide, the width taken to the nearest site. With 1.08 µm margins the die is 53.028 µm by 261.9 µm. The routed bank lands at 54.44%.
+The bank core is sized from the synthesized cell area with scan flops (2,638 µm²), grown by 18.8% to 3,134 µm², and the 4,213 µm² of macros. The growth is what clock tree, timing repair and hold buffers added from synthesis to the routed bank of R25. At 54% utilization this gives (3,134 + 4,213) / 0.54 = 13,605 µm². The core is 259.74 µm high, the macro column with its keep-outs in whole rows, and 52.38 µm wide, the width taken to the nearest site. With 1.08 µm margins the die is 54.54 µm by 261.9 µm, 14,284 µm², which is over the 13,900 µm² that the sign-off limits took from the bank at RTL freeze (see the README's open items). The routed bank lands at 53.92%.
 
-Two bank columns and the spine give a width of 2 × 53.028 + 96.012 = 202.068 µm, the spine being snapped to the site width. About 2,900 nets cross the middle of the spine, where the scanner's own wiring also lies. At 70 µm the global routes overflowed there, and at 80 and 88 µm one to eleven places stayed over at the south edge of the spine's middle and beside the banks' port clusters (runs R11 to R15); at 96 µm none did. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 202.068 µm by 1,078.38 µm.
+Two bank columns and the spine give a width of 2 × 54.54 + 97.2 = 206.28 µm, the spine being snapped to the site width. About 2,900 nets cross the middle of the spine, where the scanner's own wiring also lies. At 70 µm the global routes overflowed there, and at 80 and 88 µm one to eleven places stayed over at the south edge of the spine's middle and beside the banks' port clusters (runs R11 to R15); at 96 µm none did, until the poll marks of R25 left one or two places a track over, which 97.2 µm and smaller reserves on M3, M5 and M7 cleared. Rows repeat every 272.16 µm, the bank height plus a channel, snapped down to the 2.16 µm M4 pitch so that every bank sits on the same tracks. Four rows give 3 × 272.16 + 261.9 = 1,078.38 µm, so the top die is 206.28 µm by 1,078.38 µm.
 
 Flops
 ~~~~~
 
-The synthesized netlist of the bank is flat, so its flops are counted by instance name. The spine's cells and flops are counted under each unit instance of the synthesized top (``make rlcrx-counts``). Both tables are of R24, whose bank is that of R23.
+The synthesized netlist of the bank is flat, so its flops are counted by instance name. The spine's cells and flops are counted under each unit of the synthesized top (``make rlcrx-counts`` counts the same by instance). Both tables are of R25.
 
 .. list-table:: Bank flops
    :header-rows: 1
@@ -401,8 +406,8 @@ The synthesized netlist of the bank is flat, so its flops are counted by instanc
      - 1,717
      - macro output registers, M1 and M2 stages, forward register, 256 hole flags
    * - ``bmp_port``
-     - 231
-     - write buffer 2 × 72
+     - 309
+     - write buffer 2 × 72, scanner request with its clear range, the bit clear, two poll marks
    * - ``win_mirror``
      - 384
      - mirrors 32 × 12
@@ -416,10 +421,10 @@ The synthesized netlist of the bank is flat, so its flops are counted by instanc
      - 62
      - address, operation, fail flags and addresses
    * - input registers, reset and mode
-     - 56
+     - 75
      -
    * - total
-     - 4,043
+     - 4,140
      -
 
 .. list-table:: Spine cells and flops
@@ -429,38 +434,38 @@ The synthesized netlist of the bank is flat, so its flops are counted by instanc
      - Cells
      - Flops
    * - ``lane_in`` (4)
-     - 1,842
+     - 1,764
      - 764
    * - ``seg_xbar``
-     - 3,488
+     - 3,475
      - 405
    * - ``win_scan``
-     - 18,848
-     - 2,585
+     - 18,229
+     - 2,655
    * - ``status_build``
-     - 1,756
+     - 1,802
      - 372
    * - ``dlv_arb``
-     - 1,086
+     - 1,085
      - 150
    * - ``thru_pipe``
      - 1,632
      - 816
    * - ``axi_slave``
-     - 314
+     - 312
      - 94
    * - ``csr``
-     - 2,556
+     - 2,658
      - 571
    * - ``mbist_seq``
-     - 614
+     - 598
      - 110
    * - reset and mode pipeline, output buffers
      - 75
      - 11
    * - total
-     - 32,211
-     - 5,878
+     - 31,630
+     - 5,948
 
 Latency
 ~~~~~~~
@@ -574,7 +579,7 @@ The top times each bank by its own timing view, which gives a bank output at the
 Model checking
 --------------
 
-The protocol rules (segment order, duplicates, slot conflicts, window movement, block clears and STATUS) were checked in two Murphi models before the bank and scanner RTL was written. ``make model`` builds and runs them and fails on any error, crash or time-out. Each model has a switch for every rule that a counterexample forced, so ``MODEL_OFF=RULE_NAME`` shows that counterexample again.
+The protocol rules (segment order, duplicates, slot conflicts, window movement and STATUS) were checked in two Murphi models before the bank and scanner RTL was written, and the poll marks and bit clears were added to both models with the RTL that keeps them. ``make model`` builds and runs them and fails on any error, crash or time-out. Each model has a switch for every rule that a counterexample forced, so ``MODEL_OFF=RULE_NAME`` shows that counterexample again.
 
 Message model
 ~~~~~~~~~~~~~
@@ -582,6 +587,8 @@ Message model
 ``model/murphi/rlc_messages.m`` covers the peer, the lanes, two banks, the window scanner and the STATUS builder, with every internal message as a queue that may be served at any time. A message that its receiver does not expect in its state is an error. The model checks that every SDU is delivered once and only when all its bytes arrived, that every SDU below RX_Next is delivered, that the bitmap matches the deliveries inside the window, that RX_Next ≤ RX_Highest_Status ≤ RX_Next_Highest ≤ RX_Next + window, that a STATUS PDU never acknowledges an SDU that was not delivered or reports a delivered one as missing, that scans settle with RX_Next and RX_Highest_Status on missing SDUs, and that the hole flag is right when the block is quiet. From every state a state must be reachable in which the peer has all SDUs acknowledged.
 
 The scanner applies the t-Reassembly start rule on the verdict of a placed segment or of one dropped for a slot conflict or an interval overflow, on a hole report and on an RX_Next move, and an event that meets an expiry in hand waits until the expiry ends. The restart gap read is a request to the owning bank and an answer back, and the restart is judged against RX_Next_Highest as it is when the answer arrives, so lane reports can raise it in between.
+
+Segments may carry a poll. The bank marks the poll of a kept segment in the bit of SN + window through a queue of one entry, and a polled segment waits while the queue is full. The verdict defers a kept poll at or above RX_Highest_Status, which a record of the standard's deferred polls (not in the design) keeps, and reports any other at once. A scan reads the marks of the SNs it passes after every mark queued before it, an RX_Highest_Status scan and an RX_Next scan that passes RX_Highest_Status judge them, and an RX_Next scan clears them before it broadcasts. The model checks that no received bit at or above RX_Next_Highest is set inside the window, that the marks match the deferred polls whenever the scanner is idle, that no scan passes a deferred poll without a report, and that no mark reports where no poll was deferred.
 
 The model is cut down to the following sizes.
 
@@ -608,7 +615,7 @@ The model is cut down to the following sizes.
      - two bytes sent as first and last segment, or whole
    * - SDUs a run
      - unbounded
-     - 3, or 2 with one re-establishment
+     - 3 without polls; 2 with polls on every segment; 2 with one re-establishment and polls on the first SDU
    * - segments between peer and banks
      - many
      - one at a time, late copies up to two SDUs back
@@ -616,12 +623,12 @@ The model is cut down to the following sizes.
      - up to the budget
      - one, then the report stops
 
-It leaves out t-StatusProhibit, polling (a STATUS request may come at any time instead), gap ranges (the walk reads the bitmap only), interval overflow, the delivery ports and MBIST. Hole reports and block reads are served when they are sent, and t-Reassembly expires only while the scanner is idle. The run starts as RX_Next has just left the last block, with that block's bits still set and its clear to come, so a stale block is exercised without wrapping the SN space.
+It leaves out t-StatusProhibit, the storage of triggers (a check acts at the moment of a trigger, and a STATUS request may come at any time), gap ranges (the walk reads the bitmap only), interval overflow, the delivery ports, MBIST and the bit clear's two edges, which the pipeline model covers. Hole reports and block reads are served when they are sent, all banks answer a mark read in one step, and t-Reassembly expires only while the scanner is idle. The verdict judges a poll in the step of its merge, where the RTL judges it a cycle or two later against the copy of RX_Highest_Status. The run starts at RX_Next = 6, so scans, marks and SNs wrap the SN space.
 
 Pipeline model
 ~~~~~~~~~~~~~~
 
-``model/murphi/bank_pipeline.m`` models one bank cycle by cycle with its tables: input FIFO, tag, intervals (bytes received), bitmap, write buffer, forward register, the issue, read, M1 and M2 stages, the scanner read and clear requests, the delivery FIFO, the completion reports and the scanner's pending flag. It has only the stalls and bypasses stated above. It checks that every SDU is delivered once and only when all its bytes arrived, that RX_Next only passes delivered SDUs, that the bitmap matches the deliveries when the bank is idle, that no row is cleared inside the bank's window, that the write buffer never overflows, and that from every state the bank can drain to idle.
+``model/murphi/bank_pipeline.m`` models one bank cycle by cycle with its tables: input FIFO, tag, intervals (bytes received), bitmap, write buffer, forward register, the issue, read, M1 and M2 stages, the scanner's reads and bit clears, the poll marks and their queue, the delivery FIFO, the completion reports and the scanner's pending flag. It has only the stalls and bypasses stated above. The scanner clears the marks of the SNs it passes before it broadcasts, and the bits outside the window start as ones. It checks that every SDU is delivered once and only when all its bytes arrived, that RX_Next only passes delivered SDUs, that the bitmap matches the deliveries when the bank is idle, that no bit inside the bank's window is cleared, that no completed bit is lost and no cleared bit comes back (against a reference copy of the bitmap at every write edge), that the marks match the polls when the bank is quiet, that neither the write buffer nor the mark queue overflows, and that from every state the bank can drain to idle.
 
 .. list-table::
    :header-rows: 1
@@ -640,17 +647,17 @@ Pipeline model
      - 2, 3
    * - segments a run
      - unbounded
-     - 4, offered from RX_Next − 1 to RX_Next + 4
+     - 4 without polls, or 3 with up to 3 polls (``bank_pipeline_marks``), offered from RX_Next − 1 to RX_Next + 4
    * - SDU
      - any length
      - two bytes, or whole
 
-It leaves out gap reads, hole flags, interval capacity, RX_Highest_Status, several bearers, MBIST and the re-establishment sweep. The broadcast and the scanner request each pass one register, and completion reports pass the delivery FIFO and one register.
+It leaves out gap reads, hole flags, interval capacity and overflow, RX_Highest_Status and the scans' reading of marks, several bearers, MBIST and the re-establishment sweep with its guards in the bitmap port. Masks are modelled on rows of two bits, so the decoding of a clear's range into a row's bits is not checked there. The broadcast and the scanner request each pass one register, and completion reports pass the delivery FIFO and one register.
 
 Results
 ~~~~~~~
 
-``make model`` gave the following on this machine with two threads. Most of each run's time goes to the check that every state can still reach the goal.
+``make model`` gave the following on this machine with four threads, beside other jobs. Most of each run's time goes to the check that every state can still reach the goal.
 
 .. list-table::
    :header-rows: 1
@@ -660,20 +667,30 @@ Results
      - Rules fired
      - Time
      - Result
-   * - ``rlc_messages``
-     - 13,809,740
-     - 69,499,771
-     - 331 s
+   * - ``rlc_messages`` (3 SDUs, no polls)
+     - 13,246,455
+     - 66,548,960
+     - 385 s
      - no error
-   * - ``rlc_messages`` with one re-establishment (2 SDUs)
-     - 1,583,128
-     - 7,582,576
-     - 36 s
+   * - ``rlc_messages_poll`` (2 SDUs, polls on every segment)
+     - 4,870,204
+     - 24,370,308
+     - 131 s
      - no error
-   * - ``bank_pipeline``
-     - 3,381,627
-     - 13,131,294
-     - 99 s
+   * - ``rlc_messages_reest`` (2 SDUs, one re-establishment, polls on the first SDU)
+     - 3,502,323
+     - 16,492,197
+     - 107 s
+     - no error
+   * - ``bank_pipeline`` (4 segments, no polls)
+     - 4,630,111
+     - 17,383,478
+     - 254 s
+     - no error
+   * - ``bank_pipeline_marks`` (3 segments, up to 3 polls)
+     - 2,555,832
+     - 8,234,088
+     - 113 s
      - no error
 
 Findings
@@ -713,4 +730,15 @@ Each counterexample below changed a rule of this specification and is a case for
      - A completion row waits in the buffer, and a later completion of the same row is written straight to the macro. The older buffered row then drains over it and loses the later bit (3,099,118 states).
      - A completion written to the macro deletes buffered entries of its row, and a buffered row replaces an older entry of the same row.
 
-Other rules were decided without a counterexample. With ``RULE_CLEAR_CANCEL``, ``RULE_WAIT_FULL``, ``RULE_SKIP_ISSUE`` or ``RULE_PENDING`` off the pipeline model still passed. At four segments a run the write buffer never fills, so the wait and skip rules of the write buffer are not checked by the model and rest on the testbench (a whole-SDU workload at the bank's limit while RX_Next advances). The pending flag matters only together with RX_Highest_Status, which the message model covers. The clear that cancels buffered writes is kept as a guard, because a completion to a row being cleared would need an SN below RX_Next. With ``RULE_BLOCK_STEP`` or ``RULE_STOP_AT_HIGHEST`` off the message model did not finish within the time limit on one thread, so both stand as decisions of the model. Without them RX_Next could jump past a block's base plus 2,048 before its clear, and a scan that counts SNs below RX_Next as received could run round the SN space. The RTL meets both aims in another way (see Scans). It broadcasts RX_Next once and clears the passed blocks afterwards, before the peer can send into them, and it ends every scan at the window end.
+The rules of the bit clear were written with the RTL and then checked in the pipeline model: with ``RULE_READ_MASK``, ``RULE_FORWARD_MASK``, ``RULE_CLEAR_MERGE`` or ``RULE_CLEAR_CANCEL`` off, the model finds a cleared bit that comes back, for example a segment that reads the row at the even edge before a scanner clear writes it and then writes the old bit back. ``RULE_FORWARD_MASK`` needs four segments and shows only in the run without polls. With ``RULE_CLEAR_EMPTY`` off the model found nothing, because breaking it needs more completions during back-to-back clears than four segments give, so the rule rests on the reasoning in Bitmap port and write buffer.
+
+Other rules were decided without a counterexample. With ``RULE_WAIT_FULL``, ``RULE_SKIP_ISSUE`` or ``RULE_PENDING`` off the pipeline model of the block clears still passed; they were not switched off again in the present model. With few segments a run the write buffer seldom fills, so the wait and skip rules of the write buffer rest mainly on the testbench (a whole-SDU workload at the bank's limit while RX_Next advances). The pending flag matters only together with RX_Highest_Status, which the message model covers. The block clears, and with them ``RULE_BLOCK_STEP``, are gone. With ``RULE_STOP_AT_HIGHEST`` off the message model passed with the same state count, because no bit at or above RX_Next_Highest is set, which the model now checks, so a scan never passes it. Three SDUs never fill the window, so the stop at the window end is not exercised there; the RTL ends every scan at the window end.
+
+The rules of the poll marks were written with the RTL and then checked in the message model, each switched off in a one-thread run:
+
+* ``RULE_CLEAR_BEFORE_BROADCAST``: RX_Next moves while the mark of the SN it passed is still set, and that bit is then a received bit at the window end (248 states).
+* ``RULE_MARKS_FIRST``: a scan reads a mark before the bank has written it and passes the deferred poll without a report (3,665 states).
+* ``RULE_NEXT_JUDGES``: an RX_Next scan that judges no marks passes a deferred poll without a report (9,048 states).
+* ``RULE_JUDGE_FROM_HIGHEST``: an RX_Next scan that judges from RX_Next reports again for a poll that an expiry had answered (573,608 states).
+* ``RULE_SWEEP_MARKS``: zeros in the mark rows after a sweep claim polls that nobody sent (the start state).
+* ``RULE_DROP_MARKS``: a mark still queued at a re-establishment is written inside the new window after the sweep (719 states).
