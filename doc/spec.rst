@@ -301,7 +301,7 @@ Nothing in the block is asynchronous, and it has no synchronizers. Flops that ne
 Re-establishment
 ~~~~~~~~~~~~~~~~
 
-A write of a bearer number to REEST starts a re-establishment, and REEST bit 31 reads 1 until it ends. ``csr`` first holds all four lanes (``mac_ready`` low for every bearer, because re-establishment is rare and a global drain is simple). It then waits until the pipeline is drained, meaning that every crossbar credit is home, no lane holds a descriptor, no bank has a delivery, no PDCP port is valid, and the scanner and STATUS builder are idle, all for eight consecutive cycles, which covers the bank pipeline. The scanner counts as busy while a restart waits for its gap read, a sent report waits for its write-back, or a report is wanted and t-StatusProhibit does not hold it. While the lanes are held, ``win_scan`` acts on no t-Reassembly or t-StatusProhibit expiry of any bearer, so no new work can start during the drain. A status_request written while REEST bit 31 reads 1 is kept in ``csr`` and sent once the lanes are released. Only then does it send ``reest_valid`` with the bearer to the banks and ``win_scan``.
+A write of a bearer number to REEST starts a re-establishment, and REEST bit 31 reads 1 until it ends. ``csr`` first holds all four lanes (``mac_ready`` low for every bearer, because re-establishment is rare and a global drain is simple). It then waits until the pipeline is drained, meaning that every crossbar credit is home, no lane holds a descriptor, no bank has a delivery, no PDCP port is valid, and the scanner and STATUS builder are idle, all for eight consecutive cycles, which covers the bank pipeline. The sweep then reaches a bank at least 13 cycles after its last issue and its last completion. A bounded proof of the bitmap port, made outside the project's checks, found no poll mark waiting, no bit clear between its edges and no buffered row at the sweep with the last issue 13 and the last completion 12 cycles back, and found one with the completion 11 cycles back, so the drain leaves a cycle to spare. The bitmap port still drops the waiting marks and buffered rows of the swept bearer and reads an interrupted clear's row again, as guards that the drain leaves unreached. The scanner counts as busy while a restart waits for its gap read, a sent report waits for its write-back, or a report is wanted and t-StatusProhibit does not hold it. While the lanes are held, ``win_scan`` acts on no t-Reassembly or t-StatusProhibit expiry of any bearer, so no new work can start during the drain. A status_request written while REEST bit 31 reads 1 is kept in ``csr`` and sent once the lanes are released. Only then does it send ``reest_valid`` with the bearer to the banks and ``win_scan``.
 
 Each bank then sweeps the bearer's eight tag words and eight bitmap rows as after a reset, clears its eight hole flags, drops its waiting poll marks of the bearer, and sets its mirror of the bearer to 0. ``win_scan`` sets the bearer's RX_Next and RX_Next_Highest flops to 0, writes the initial register-file entry, drops any pending request of the bearer and broadcasts RX_Next = 0. When ``sweep_busy`` of all banks and ``win_scan``'s ``reest_busy`` are low, the lanes are released.
 
