@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time by engineers who had no part in it and who worked concrete cases through it. The first review gave DR-1 to DR-13, the second review SR-1 to SR-5. Findings of the two Murphi models that changed the specification are listed as MC rows. Every fix below is in the specification, and every row names the testbench run (``test=NAME``) or model run (``make model``) that covers it. In run R24, the release run, sign-off ran every testbench run named here on the RTL and on the final netlists of both levels, and all passed; ``make model`` passed all three models.
+The plan was reviewed twice before design work, each time by engineers who had no part in it and who worked concrete cases through it. The first review gave DR-1 to DR-13, the second review SR-1 to SR-5. Findings of the two Murphi models that changed the specification are listed as MC rows. Every fix below is in the specification, and every row names the testbench run (``test=NAME``) or model run (``make model``) that covers it. In run R25, sign-off ran every testbench run named here on the RTL and on the final netlists of both levels, and all passed; ``make model`` passed all five runs of the two models.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Chip integration
 
 Quilcene-RLCRX is the RLC acknowledged-mode receive reassembly engine of a 5G NR handset modem. You take it as one hard block, ``rlcrx``, built in ASAP7 for 850 MHz (1.176 ns) at SS, 0.63 V and 100 C. Eight hardened reassembly banks (``rlcrx_bank``) stand in four rows on either side of a north-south spine. The spine holds the MAC lanes, the segment crossbar, the window scanner with its two register files, the STATUS builder, the delivery arbiter, the register block, the MBIST sequencer and the three stages of a through bus that belongs to another block. Segment descriptors enter at the south edge, deliveries and STATUS PDUs leave at the north edge, and the register and test ports come in from the west.
 
-Both levels are signed off with the release bars at the commit of run R24, in which both passed sign-off and every project check passed. Release 1.0 (tag ``v1.0``) is of earlier RTL, and the figures below are those of R24. Runs are named as in the project's table of runs. The protocol is described in the specification, and the ports, formats and registers in the Interface document. This guide covers what you need to place, supply, clock, constrain and test the block.
+The block is not signed off. In run R25, at the commit named in the README, both levels passed every sign-off check but the outline goals, which stand on the pending list because the locked outlines are those of the RTL at its freeze, and every project check passed. Release 1.0 (tag ``v1.0``) and the signed-off run R24 are of earlier RTL, and the figures below are those of R25 unless a row names another run. Runs are named as in the project's table of runs. The protocol is described in the specification, and the ports, formats and registers in the Interface document. This guide covers what you need to place, supply, clock, constrain and test the block.
 
 Outline
 -------
@@ -16,30 +16,30 @@ Outline
      - Value
      - Run
    * - Die
-     - 202.068 µm by 1,078.38 µm (217,906 µm²)
-     - R24
+     - 206.28 µm by 1,078.38 µm (222,448 µm²)
+     - R25
    * - Spine
-     - 96.012 µm wide, from x = 53.028 µm to x = 149.040 µm
-     - R24
+     - 97.2 µm wide, from x = 54.54 µm to x = 151.74 µm
+     - R25
    * - Banks
-     - 53.028 µm by 261.9 µm, in rows at a pitch of 272.16 µm with channels of 10.26 µm
-     - R24
+     - 54.54 µm by 261.9 µm, in rows at a pitch of 272.16 µm with channels of 10.26 µm
+     - R25
    * - Cells
-     - 77,928 in the top with buffers and clock tree, and 19,097 in each bank
-     - R24
+     - 76,137 in the top with buffers and clock tree, and 20,469 in each bank
+     - R25
    * - Signal routing
      - M2 to M7 in the top, M1 to M5 inside the banks
-     - R24
+     - R25
    * - Supply mesh
      - M8 and M9 over the whole die
-     - R24
+     - R25
 
 Bank b sits in row b/2, counted from the south. Even banks are on the west side and placed R0. Odd banks are on the east side and placed MY, which turns both banks of a row toward the spine. The two register files stand in the middle of the spine, one on each side of the channel between rows 1 and 2.
 
 Pins
 ----
 
-Each interface enters the spine at the end where its data flows. The south and north pins lie on M5 and M7, and the west pins on M4 and M6. The east edge has no pins. The positions below are those of the R24 layout, and the pin shapes are in the block's LEF.
+Each interface enters the spine at the end where its data flows. The south and north pins lie on M5 and M7, and the west pins on M4 and M6. The east edge has no pins. The positions below are those of the R25 layout, and the pin shapes are in the block's LEF.
 
 .. list-table::
    :header-rows: 1
@@ -50,11 +50,11 @@ Each interface enters the spine at the end where its data flows. The south and n
      - Layers
      - Ports
    * - South
-     - x = 64.2 µm to 141.4 µm (664 pins)
+     - x = 69.7 µm to 138.0 µm (664 pins)
      - M5, M7
      - ``mac_valid[3:0]``, ``mac_ready[3:0]``, ``mac_desc[383:0]``, ``thru_in[271:0]``
    * - North
-     - x = 58.4 µm to 144.0 µm (487 pins)
+     - x = 72.5 µm to 140.6 µm (487 pins)
      - M5, M7
      - ``pdcp_valid[1:0]``, ``pdcp_ready[1:0]``, ``pdcp_desc[127:0]``, ``ul_valid``, ``ul_ready``, ``ul_last``, ``ul_data[63:0]``, ``ul_budget[15:0]``, ``thru_out[271:0]``
    * - West
@@ -62,14 +62,14 @@ Each interface enters the spine at the end where its data flows. The south and n
      - M4, M6
      - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_en``, ``mbist_mode``, ``scan_in[35:0]``, ``scan_out[35:0]`` and the 106 AXI4-Lite pins (``s_axi_*``)
 
-All outputs come from flops except ``scan_out``. Each signal port drives or is driven by one buffer inside the block, except ``clk``, which is the root of its clock tree, and ``mbist_mode``, which feeds one register directly (R24). The nine bits ``ul_data[63:55]`` are tied to 0, because a STATUS PDU beat is 55 bits wide. The bit fields of the descriptors and of the STATUS stream are given in the Interface document (Formats).
+All outputs come from flops except ``scan_out``. Each signal port drives or is driven by one buffer inside the block, except ``clk``, which is the root of its clock tree, and ``mbist_mode``, which feeds one register directly (R25). The nine bits ``ul_data[63:55]`` are tied to 0, because a STATUS PDU beat is 55 bits wide. The bit fields of the descriptors and of the STATUS stream are given in the Interface document (Formats).
 
 Supplies and bumps
 ------------------
 
 The block has one supply pair, VDD and VSS, in one voltage domain. Its supply pins are the M9 straps of the mesh, 1.6 µm wide, one of each net every 10 µm and VSS 5 µm from VDD, over the full height of the die. The mesh reaches the banks' M5 straps through stacked vias.
 
-Power enters at flip-chip bumps on M9. The bumps are 16 µm wide and take alternate points of a 25 µm lattice centred on the die, VDD where both indexes are even and VSS where both are odd. Each rail therefore has a bump at a pitch of 50 µm, which gives 88 VDD and 84 VSS bumps on this die (R24).
+Power enters at flip-chip bumps on M9. The bumps are 16 µm wide and take alternate points of a 25 µm lattice centred on the die, VDD where both indexes are even and VSS where both are odd. Each rail therefore has a bump at a pitch of 50 µm, which gives 88 VDD and 84 VSS bumps on this die (R25).
 
 .. list-table::
    :header-rows: 1
@@ -79,14 +79,14 @@ Power enters at flip-chip bumps on M9. The bumps are 16 µm wide and take altern
      - Bump centres (µm)
    * - VDD
      - 88, in 4 columns and 22 rows
-     - x = 13.52 + 50i, y = 14.16 + 50j
+     - x = 15.60 + 50i, y = 14.16 + 50j
    * - VSS
      - 84, in 4 columns and 21 rows
-     - x = 38.52 + 50i, y = 39.16 + 50j
+     - x = 40.60 + 50i, y = 39.16 + 50j
 
 The IR analysis feeds each bump at three points on its M9 strap and takes these points as ideal supplies. The figures below hold for this bump plan, and any drop in the package or in the chip's bump network comes on top of them.
 
-The static IR limit is 3% of 0.63 V (18.9 mV). It is split into 1.0% (6.3 mV) inside a bank and 2.0% (12.6 mV) at the top, because the two drops add. The analysis draws 249.5 mW from the sustained workload (R24, see Power). Note that sign-off states each drop as a share of 0.7 V. The worst point at the top, 12.4 mV, reads 1.78% there and is 1.97% of 0.63 V, inside the top's 12.6 mV. Rows marked R23 in the table were not measured again.
+The static IR limit is 3% of 0.63 V (18.9 mV). It is split into 1.0% (6.3 mV) inside a bank and 2.0% (12.6 mV) at the top, because the two drops add. The analysis draws 252.0 mW from the sustained workload (R25, see Power). Note that sign-off states each drop as a share of 0.7 V. The worst point at the top, 12.5 mV, reads 1.78% there and is 1.98% of 0.63 V, inside the top's 12.6 mV. Rows marked R23 in the table were not measured again.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +96,9 @@ The static IR limit is 3% of 0.63 V (18.9 mV). It is split into 1.0% (6.3 mV) in
      - VSS
      - Run
    * - Register file ``u_rf1``, worst of the top
-     - 1.717% (12.0 mV)
-     - 1.778% (12.4 mV)
-     - R24
+     - 1.708% (12.0 mV)
+     - 1.779% (12.5 mV)
+     - R25
    * - Register file ``u_rf0``
      - 1.654%
      - 1.691%
@@ -112,9 +112,9 @@ The static IR limit is 3% of 0.63 V (18.9 mV). It is split into 1.0% (6.3 mV) in
      - 1.36%
      - R23
    * - Inside a bank, worst (leaf clock buffers)
-     - 0.090% (0.63 mV)
-     - 0.094% (0.66 mV)
-     - R24, the bank of R23
+     - 0.095% (0.66 mV)
+     - 0.097% (0.68 mV)
+     - R25
 
 The top's figures at the banks rest on how the bank's abstract gives its supply pins. The analysis draws the current of an instance at the middle of each rectangle of its supply pins. The abstract writes each 260 µm M5 strap of the bank as abutting 5 µm segments, and the current is then drawn along the strap, as the bank's rails draw it. With one rectangle a strap, the bank pins read 3.3% to 5.8% (R18), because each bank's 38 mA was drawn at the middle of its straps. If you run an IR analysis that takes the banks from their abstract, it must read the segmented pins to reproduce the figures above.
 
@@ -149,20 +149,20 @@ Inside the block, the ``axi_clk`` tree is delayed at its root until its register
      - FF
      - Run
    * - ``clk``, registers of the top
-     - 633.7 ps
-     - 461.7 ps
-     - 361.8 ps
-     - R24
+     - 662.4 ps
+     - 486.2 ps
+     - 383.4 ps
+     - R25
    * - ``axi_clk``, registers of the top
-     - 624.9 ps
-     - 434.0 ps
-     - 325.0 ps
-     - R24
+     - 638.9 ps
+     - 444.0 ps
+     - 332.7 ps
+     - R25
    * - bank, from its clock pin to its registers
-     - 266.8 ps
-     - 190.1 ps
-     - 146.8 ps
-     - R24, the bank of R23
+     - 269.1 ps
+     - 191.4 ps
+     - 147.5 ps
+     - R25
 
 .. list-table::
    :header-rows: 1
@@ -174,19 +174,19 @@ Inside the block, the ``axi_clk`` tree is delayed at its root until its register
      - 75.8 ps
      - R23
    * - Port registers of ``clk``, farthest from the mean arrival (SS)
-     - 26.0 ps, against at most 58.8 ps
-     - R24
+     - 13.3 ps, against at most 58.8 ps
+     - R25
    * - Port registers of ``axi_clk``, farthest from the mean arrival (SS)
-     - 1.7 ps, against at most 117.6 ps
-     - R24
+     - 0.9 ps, against at most 117.6 ps
+     - R25
    * - Clock slew at the registers, worst (TT)
-     - 22.5 ps, against at most 60 ps
-     - R24
+     - 23.9 ps, against at most 60 ps
+     - R25
    * - Skew of the bank's tree
-     - 14.7 ps
-     - R24, the bank of R23
+     - 19.3 ps
+     - R25
 
-Your clock tree must balance two things. First, the rising edges of ``clk`` and ``axi_clk`` must arrive aligned at the block's two ports, which means that the divider's delay must be balanced in the chip's tree. Any skew between the ports comes out of the paths between the domains. The worst path of the flat timing of R24 is not one of them (+44.9 ps at SS), and sign-off gives +21.7 ps of setup slack overall. Second, the port budgets count from the mean clock arrival at the block's registers, not from the clock port. The registers of your logic that drive or capture the block's ports must therefore be clocked at the block's insertion delay (633.7 ps at SS for ``clk`` and 624.9 ps for ``axi_clk``), or you must allow for the difference in those paths.
+Your clock tree must balance two things. First, the rising edges of ``clk`` and ``axi_clk`` must arrive aligned at the block's two ports, which means that the divider's delay must be balanced in the chip's tree. Any skew between the ports comes out of the paths between the domains. The worst path of the flat timing of R25 is not one of them (+37.1 ps at SS), and sign-off gives +38.7 ps of setup slack overall. Second, the port budgets count from the mean clock arrival at the block's registers, not from the clock port. The registers of your logic that drive or capture the block's ports must therefore be clocked at the block's insertion delay (662.4 ps at SS for ``clk`` and 638.9 ps for ``axi_clk``), or you must allow for the difference in those paths.
 
 Resets
 ------
@@ -215,7 +215,7 @@ Neither reset acts on the through bus (see Through bus). An AXI request is accep
 Port budgets
 ------------
 
-The constraints give each interface an outside delay, which is the part of the cycle that your logic and wiring may take. Each delay is counted from the mean clock arrival at the block's registers of the named clock, and the minimum delays are 0 ps on both sides. The SDCs take that arrival from the sign-off command's helper, which they source. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs with a load of 5 fF. The same budgets stand under ``[[timing.port]]`` in the top's sign-off configuration (``signoff/rlcrx.toml``), and sign-off's sdc check passed on them in R24.
+The constraints give each interface an outside delay, which is the part of the cycle that your logic and wiring may take. Each delay is counted from the mean clock arrival at the block's registers of the named clock, and the minimum delays are 0 ps on both sides. The SDCs take that arrival from the sign-off command's helper, which they source. Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs with a load of 5 fF. The same budgets stand under ``[[timing.port]]`` in the top's sign-off configuration (``signoff/rlcrx.toml``), and sign-off's sdc check passed on them in R25.
 
 .. list-table::
    :header-rows: 1
@@ -307,7 +307,7 @@ Scan is full. Clock gates take ``test_mode`` on their test enable, and the mode 
      - 1
      - 0
 
-The block has 36 chains. Chains 4b to 4b+3 belong to bank b, and chains 32 to 35 to the spine. The table gives the chains of the R24 layout.
+The block has 36 chains. Chains 4b to 4b+3 belong to bank b, and chains 32 to 35 to the spine. The table gives the chains of the R25 layout.
 
 .. list-table::
    :header-rows: 1
@@ -316,19 +316,16 @@ The block has 36 chains. Chains 4b to 4b+3 belong to bank b, and chains 32 to 35
      - Flops a chain
      - Note
    * - 0 to 31
-     - 1,011, or 1,010 in chain 4b+3
+     - 1,035
      - four a bank
    * - 32
-     - 1,470
+     - 1,487
      -
-   * - 33, 34
-     - 1,470
+   * - 33 to 35
+     - 1,487
      - one lockup latch each
-   * - 35
-     - 1,468
-     - one lockup latch
 
-A spine chain passes from ``clk`` flops to ``axi_clk`` flops behind a lockup latch, since both ports carry one 100 MHz clock in shift. Because the ASAP7 scan flop has only a QN output, a chain inverts at each flop, and your patterns must expect it. All 36 chains were shifted end to end on the final netlists of both levels (R24). The chain map lists the flops of each chain in order.
+A spine chain passes from ``clk`` flops to ``axi_clk`` flops behind a lockup latch, since both ports carry one 100 MHz clock in shift. Because the ASAP7 scan flop has only a QN output, a chain inverts at each flop, and your patterns must expect it. All 36 chains were shifted end to end on the final netlists of both levels (R25). The chain map lists the flops of each chain in order.
 
 MBIST
 -----
@@ -368,7 +365,7 @@ Each bank has a March C- controller for its four SRAMs, and the spine's sequence
 
 For bank b, macro 4b is the tag, 4b+1 the low intervals, 4b+2 the high intervals and 4b+3 the bitmap. Macros 32 and 33 are the register files ``u_rf0`` and ``u_rf1``. A macro with a single stuck bit reports that bit's word, because March C- first reads the opposite value there (element 1 for a bit stuck at 1, element 2 for a bit stuck at 0). For example, with bit 97 of word 201 of bank 5's high intervals stuck at 1, MBIST_RESULT[22] reads 0x8000_00C9, STATUS bit 5 is 0 and the other 33 results read 0.
 
-A run ends in under 3,000 cycles. It took 2,575 cycles in the testbench and on the final netlist (R24). If a controller has not reported 2,990 cycles after the start, the sequencer ends the run and marks that controller's macros as failed. A start written while ``mbist_mode`` is 0 or while a run is in progress is ignored. If ``mbist_mode`` falls during a run, the run is abandoned and STATUS bit 4 stays 0. The register block answers an AXI request in its second ``clk`` cycle. The full register map is in the Interface document (Registers).
+A run ends in under 3,000 cycles. It took 2,575 cycles in the testbench and on the final netlist (R25). If a controller has not reported 2,990 cycles after the start, the sequencer ends the run and marks that controller's macros as failed. A start written while ``mbist_mode`` is 0 or while a run is in progress is ignored. If ``mbist_mode`` falls during a run, the run is abandoned and STATUS bit 4 stays 0. The register block answers an AXI request in its second ``clk`` cycle. The full register map is in the Interface document (Registers).
 
 Power
 -----
@@ -381,26 +378,17 @@ Power was measured on the sustained workload of the testbench, in which four MAC
    * - Part
      - Power
      - Run
-   * - Eight banks, 26.67 mW each
-     - 213.4 mW
-     - R24
-   * - Two register files
-     - 11.4 mW
-     - R24
-   * - Spine logic
-     - 16.2 mW
-     - R24
-   * - Spine flops
-     - 4.9 mW
-     - R24
-   * - Clock tree of the top
-     - 3.6 mW
-     - R24
+   * - Eight banks, 26.98 mW each
+     - 215.8 mW
+     - R25
+   * - Spine logic and flops, two register files and the top's clock tree
+     - 36.2 mW
+     - R25
    * - Total
-     - 249.5 mW
-     - R24
+     - 252.0 mW
+     - R25
 
-The activity comes from a run without cell delays, and glitch power is left out. The SRAM and register-file power is only what their views and the specification state, which makes the macro share an estimate. Within a bank, the macros draw 20.7 mW of the 26.67 mW (R24, the bank of R23).
+The activity comes from a run without cell delays, and glitch power is left out. The SRAM and register-file power is only what their views and the specification state, which makes the macro share an estimate. Within a bank, the macros draw 20.7 mW of the 26.98 mW (R25).
 
 Timing at sign-off
 ------------------
@@ -415,29 +403,29 @@ The block is signed off in three modes (``func``, ``mbist``, ``shift``) at SS, T
      - Hold
      - Run
    * - Top, func and mbist
-     - +21.7 ps (SS)
-     - +12.9 ps (FF)
-     - R24
+     - +38.7 ps (SS)
+     - +13.0 ps (FF)
+     - R25
    * - Top, shift
-     - +4,694.3 ps (SS)
-     - +12.9 ps (FF)
-     - R24
+     - +4,689.5 ps (SS)
+     - +13.0 ps (FF)
+     - R25
    * - Bank
-     - +18.7 ps (SS)
-     - +9.6 ps (FF)
-     - R24
+     - +16.0 ps (SS)
+     - +8.3 ps (FF)
+     - R25
    * - Flat timing of both levels, func and mbist
-     - +44.9 ps (SS)
-     - +8.5 ps (FF)
-     - R24
+     - +37.1 ps (SS)
+     - +11.3 ps (FF)
+     - R25
    * - Flat timing of both levels, shift
-     - +4,708.3 ps (SS)
-     - +1.5 ps (SS), +8.5 ps (FF)
-     - R24
+     - +4,719.7 ps (SS)
+     - +5.7 ps (SS), +11.1 ps (FF)
+     - R25
    * - Bank budgets in all eight placements, least margin
-     - +17.6 ps (bank 1 output setup, SS)
+     - +15.9 ps (bank 1 input setup, SS)
      -
-     - R24
+     - R25
 
 Sign-off times the banks by their timing views. The flat timing links the final netlists of both levels with their parasitics and times each mode at SS and FF.
 
@@ -457,9 +445,10 @@ Hand-off views
 Known limits
 ------------
 
-* The SRAM and register-file views are typical only and carry a 10% derate. Figures on macro paths are therefore estimates. In the flat timing of R24, every one of the 34 macros keeps at least 60 ps: the banks' SRAM paths have +117.9 ps in and +372.9 ps out, and the register files +68.4 ps in and +447.3 ps out.
-* Some margins are thin. Sign-off gives +21.7 ps of setup slack in ``func`` and ``mbist`` at SS, on a path from the segment crossbar into bank 6, and flat timing gives +1.5 ps of hold in ``shift`` at SS and +8.5 ps at FF (R24).
+* The SRAM and register-file views are typical only and carry a 10% derate. Figures on macro paths are therefore estimates. In the flat timing of R25, every one of the 34 macros keeps at least 60 ps: the banks' SRAM paths have +106.7 ps in and +349.4 ps out, and the register files +75.2 ps in and +423.9 ps out.
+* Some margins are thin. Sign-off gives +38.7 ps of setup slack in ``func`` and ``mbist`` at SS, on a path from a MAC lane input, the bank gives +16.0 ps, and flat timing gives +5.7 ps of hold in ``shift`` at SS and +11.1 ps at FF (R25).
 * The IR figures at the banks depend on the segmented supply pins of the bank's abstract (see Supplies and bumps). The analysis is static, with ideal supplies at the bumps, and no dynamic drop was measured.
-* The spine has 32,211 cells against the planned 17,000, inside the limit of 34,000. The four-lane RX_Next_Highest tracking, the 512-bit search and the twelve poll entries of the window scanner are the largest parts.
-* Two mutants of the bank survive, each explained in R12. One is equivalent, and the other, in the interval merge, changes only shifts that sorted intervals never take.
-* Sign-off's DRC deck ran on 454 of the die's 2,268 windows of the top (R24). Its LVS traces the metal and vias of the GDS to the cells' pins without extracting devices, takes the register files as their LEF pins and traces the banks to their pins. The kit has no antenna rules, and one set of RC rules serves the slow and the fast corner.
+* The spine has 31,630 cells against the planned 17,000, inside the limit of 34,000. The four-lane RX_Next_Highest tracking, the 512-bit search and the judging of eight poll verdicts a cycle in the window scanner are the largest parts.
+* The outline is larger than the locked outline of the RTL at its freeze (see the README's open items).
+* Three mutants of the bank survive. Two are explained in R12: one is equivalent, and the other, in the interval merge, changes only shifts that sorted intervals never take. The third disables the second read of a bit clear that a re-establishment sweep interrupted, which the drain never lets happen (R25).
+* Sign-off's DRC deck ran on 454 of the die's 2,268 windows of the top (R25). Its LVS traces the metal and vias of the GDS to the cells' pins without extracting devices, takes the register files as their LEF pins and traces the banks to their pins. The kit has no antenna rules, and one set of RC rules serves the slow and the fast corner.

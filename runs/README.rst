@@ -285,3 +285,14 @@ before the clock tree.
      - top deck 0 (sign-off drc passed)
      - top 77,928, SLVT 17.50%; bank 19,097; every project check passed; least bank budget margin +17.6
      - ``r24_poll_pool.rst``
+   * - R25
+     - c934236 (clean build of 6a4302f)
+     - rlcrx_bank, rlcrx
+     - deferred polls as bitmap marks (a38e14e to c934236), spine 97.2 um and smaller route reserves (1f8389c), bank growth 1.188 (9e7c6d3), input budgets in the ECO stage (6a4302f); ``make signoff RECORD=1`` from a fresh clone, the top's sign-off then by hand
+     - +38.7 (top), +16.0 (bank); +37.1 (flat, func and mbist)
+     - 0
+     - +13.0 (top), +8.3 (bank); +5.7 (flat, shift SS), +11.1 (flat, FF)
+     - 0 (1 or 2 in seven trials)
+     - top deck 0 (sign-off drc passed)
+     - top 76,137, SLVT 23.78%; bank 20,469; every project check passed; least bank budget margin +15.9; outlines 14,284 and 222,448 um2 open
+     - ``r25_poll_marks.rst``
